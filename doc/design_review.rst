@@ -1,0 +1,96 @@
+teesta-sdu design review
+========================
+
+The plan was reviewed before any design work against the requirements alone, by reviewers who had no part in writing it. They worked concrete cases through it by reading and calculation, recomputed its budgets, and reported only faults they could show with a failing case (DR-1 to DR-12). The plan was fixed as each row says, and no requirement was eased. A second review of the changed plan found four more faults (S-1 to S-4), which were fixed in the same way.
+
+The last column names what covers each fix, not whether it passes, which is recorded with the runs. A testbench run is written ``+test=NAME``. Synthesis, floorplan and placement are flow stages that exist now. Clock-tree synthesis, routing and the whole sign-off run come in a later stage of the flow, so the rows that rest on them are not yet covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 32x32 CU at (32, 0) with quadrant entries (+12, 0), (-40, 8), (0, 0) and an intra block fetched all four tiles with (+12, 0), because one collocated entry was read per CU. Three tiles came from wrong patches in 5 of the 21 CUs of every CTU.
+     - high
+     - Read the four quadrant entries on consecutive cycles, scale one a cycle, carry four vector pairs with candidate 0 and pick each tile's pair in the sequencer. A decision has up to four vector beats.
+     - ``+test=dr1_quadrants``, ``+test=latency``
+   * - DR-2
+     - LEFT, LEFT2 and TOPLEFT lie in one 8x8 column. For a 64x64 CU at (64, 64) after a left CTU of four 32x32 CUs, the single entry of that column held only the last write, and in-place write-backs overwrote above-row entries that other CU sizes of the CTU still needed.
+     - high
+     - The banks hold only the row above the current CTU row, written at CTU close. The current CTU's motion, its left column and its corner are registers, and every read returns the latest write-back to its position.
+     - ``+test=dr2_neighbors``, ``+test=random1``, ``+test=random2``
+   * - DR-3
+     - With an intra collocated block the standard takes candidate 0 from the median predictor, which the plan lacked. Added in series, it put the first request at cycle 14, or past it with a write-back pending.
+     - high
+     - A median-predictor path in ``sdu_temporal`` runs in parallel with the window read and scales each neighbor vector by one multiply with a per-picture constant.
+     - ``+test=dr3_intra_col``, ``+test=latency`` (both paths, write-back pending)
+   * - DR-4
+     - The 6,816 tile cycles left out about 44 + L cycles a CU, which gives 8,100 at 16 lanes with L = 18. At 12 lanes the tiles alone take 8,400 and the CTU passes 9,700, yet choosing ``LANES`` by cell count alone could have picked 12.
+     - high
+     - Count the overhead, let the next CU's candidate 0 overlap the current CU's tail, and choose ``LANES`` among values whose measured ``worst_ctu_cycles`` is at most 9,215 (5% under 9,700). The plan's arithmetic excludes 12 lanes, so no 12-lane build is made.
+     - ``+test=workload`` (``worst_ctu_cycles`` at 16 lanes, cache model at 18 cycles)
+   * - DR-5
+     - Dual candidate 2 cancelled at tile 5 with 13 beats owed on ``ref_rsp0`` and 19 on ``ref_rsp1``. The owed beats landed as rows of candidate 3's first tile, or the gated hypothesis 1 path lost them, and buffers read only in part were never freed, so the CU hung.
+     - high
+     - A queue of outstanding requests per channel whose entries a cancel marks for discard and never removes, no withdrawal of a presented request, buffer reuse only after all beats landed and the patch was read or discarded, an echoed tag, and the hypothesis 1 path gated only with its queue empty.
+     - ``+test=dr5_cancel_owed`` (``ref_rsp1`` stalled 200 cycles mid-patch), ``+test=cancel``
+   * - DR-6
+     - A core reset alone at source word 100, motion entry 70 and response beat 8 left every later CTU, window and patch shifted, with no error, since the streams carry no markers.
+     - high
+     - ``rst_n`` resets the whole core-clock domain, partners included, and every stream restarts at a picture start. Response beats carry the echoed tag, and a beat with a wrong tag is dropped and flagged.
+     - ``+test=reset_core``
+   * - DR-7
+     - After a core reset alone the core's settings were cleared and the ring had nothing new to send, so the next descriptor ran with lambda 0 and distance 0, or waited for a write that comes only at the next picture.
+     - high
+     - The core pulls the set for the descriptor's picture tag on leaving reset and at each picture boundary. The node holds two sets, and the descriptor waits until its set is held.
+     - ``+test=reset_core`` (no ring write after the reset)
+   * - DR-8
+     - The ring has no ready. A write in the first two ring cycles after ``ring_rst_n`` rose was lost inside the synchronizer latency, and so was every word passing through the node during the reset.
+     - medium
+     - ``ring_rst_n`` resets the whole ring, and the master keeps it idle while low and for four cycles after. The node answers a read of the tag that the core last applied.
+     - ``+test=reset_ring``
+   * - DR-9
+     - A 50 ps SRAM clock advance sized at SS shrinks to 29 ps at FF. With 28.5 ps of clock-to-output against 58 ps of hold and uncertainty, every SRAM input missed hold by about 13 ps after derate, and the hold-cell budget was short by about 4,700 cells.
+     - medium
+     - Size the advance at FF (40 ps, about 70 ps at SS), check the paths into the SRAMs at SS with the advance given up (about 690 ps remain), and budget hold cells by source.
+     - clock-tree synthesis (min delay at FF to SRAM inputs, hold-buffer count) and hold at FF in ``func`` mode in the whole sign-off run, both in a later stage
+   * - DR-10
+     - Four 42 um neighbor and collocated banks stacked flush west need 168 um against a core height near 150 um, and they cover the M4 access of the 196 source and motion pins.
+     - medium
+     - Only the collocated windows stand flush west, at the north end (84 um). The south 66 um of the west edge carries the stream pins, and the neighbor banks stand near the south edge.
+     - floorplan stage (pin placement), CI floorplan check of pin sides and keep-outs
+   * - DR-11
+     - Two patch buffers stacked are 93.6 um against a 75 um notch edge and cover the ``ref_rsp0`` pins' M4 access. Side by side in the foot and both facing west, the outer buffer's 521 pins faced its neighbour's back across 18.5 um, and its read bus crossed that neighbour on M6 at about 108% of capacity.
+     - medium
+     - Each hypothesis' pair stands side by side, mirrored to face across a channel of at least 30 um that holds its lane group, at least 12 um off the notch edges. ``ref_rsp0`` pins go on M6 and M4.
+     - floorplan stage and the CI macro-orientation check, and overflow over the patch buffers at routing in a later stage
+   * - DR-12
+     - With a 300 x 150 um bounding box and blockages over the notch, cells, taps and macros cover 44% of the core against 53%, and the notch's inner edges lie inside the die, where the 582 reference pins cannot stand.
+     - medium
+     - The outline is a polygon, with no bounding-box fallback.
+     - floorplan stage, the project's utilization script over the L, CI pin-side check
+   * - S-1
+     - With one core settings set, the switch at a picture boundary charged the last CU of the old picture, still in the back end, with the new picture's lambda.
+     - high
+     - Two core sets, with every CU carrying the index of its set. A pull fills only a set that no CU in flight uses.
+     - ``+test=random1``, ``+test=random2`` (the second picture's first descriptor arrives while the first picture's last CU runs)
+   * - S-2
+     - With two patch buffers per hypothesis and a request issued only to a free buffer, every tile waited for the cache latency and its 23 beats, about 36.5 cycles per dual tile and 32 per single tile. The worst CTU took 8,328 tile cycles, about 9,630 with overhead, over the 9,215 of the throughput rule.
+     - high
+     - Requests are issued ahead of the lanes, at least three outstanding per channel, and a buffer is assigned at a patch's first beat, with the channel's ready low until one is free.
+     - ``+test=workload`` (``worst_ctu_cycles``)
+   * - S-3
+     - Clock gates stopped the clock that synchronous reset needs. An idle hypothesis 1 path kept its ready high through reset, and stale lane valid bits survived power-up.
+     - high
+     - The synchronized core reset is ORed into the enable of every functional clock gate.
+     - ``+test=reset_core``, and the four-state reset simulation in a later stage
+   * - S-4
+     - When a picture's settings were written after the core's pull, the node answered with no valid set, the core never asked again, and the unit hung.
+     - high
+     - The pull carries the wanted tag, and the core repeats it until the node answers with a valid set of that tag.
+     - ``+test=reset_ring``, ``+test=random1`` (settings written late), to be confirmed against the testbench's runs. Not covered yet: both runs write every picture's settings before the descriptors that need them (``random1`` before its first descriptor, ``reset_ring`` before it releases the second picture), so no pull meets a missing set.

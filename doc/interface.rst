@@ -376,7 +376,7 @@ Ordering on shared resources
 where requests meet                         outcome
 =========================================== ==========================================================
 write-back against a neighbor read          a read that its fence allows sees every write-back counted by the fence; a later write-back to the same position may or may not be seen (the order is free)
-neighbor bank write (CTU close) and read    the write goes first; a read in the same cycle waits a cycle
+neighbor bank write (CTU close) and read    the read goes first; a read of a column that the close has not yet copied is served from the CTU's bottom-row registers, so every read sees the data as if the copy had gone first
 source stream and SATD reads on one buffer  never meet: the stream writes the other buffer of the pair
 motion stream and collocated reads          never meet: the stream writes the other window
 response beats and buffer reads             a patch is read only once its 23 beats have landed; a buffer is refilled only after it has been read or discarded

@@ -380,10 +380,17 @@ def latency():
         def fill(x, y, w, h, close=0):
             b.write(x, y, w, h, random_motion(b.rng, bframe, intra=0.0), close=close)
 
-        # collocated path
+        # The first CU of a picture waits for the settings pull, so it is not
+        # uncontended and is left out of the latency figure.
         direct(0, 0, 16)
-        measured.append(b.cu(0, 0, 16, wait_idle=1, measure=1))
+        b.cu(0, 0, 16, wait_idle=1)
         fill(0, 0, 16, 16)
+
+        # collocated path; fixed motion here keeps the random draws of the
+        # rest of the case as they were
+        b.col(1, 0, both((12, -6), (-10, 4), 1, 0) if bframe else single((-14, 9), 2))
+        measured.append(b.cu(16, 0, 16, wait_idle=1, measure=1))
+        b.write(16, 0, 16, 16, single((6, -3), 1))
         direct(32, 0, 32)
         measured.append(b.cu(32, 0, 32, wait_idle=1, measure=1))
         fill(32, 0, 32, 32)

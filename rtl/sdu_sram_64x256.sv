@@ -1,0 +1,20 @@
+// Single-port 64x256 SRAM wrapper around the kit's fakeram7_64x256 macro.
+module sdu_sram_64x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata     // valid in the cycle after a read only
+);
+
+  fakeram7_64x256 u_macro (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

@@ -1,7 +1,7 @@
 teesta-sdu design review
 ========================
 
-The plan was reviewed before any design work against the requirements alone, by reviewers who had no part in writing it. They worked concrete cases through it by reading and calculation, recomputed its budgets, and reported only faults they could show with a failing case (DR-1 to DR-12). The plan was fixed as each row says, and no requirement was eased. A second review of the changed plan found four more faults (S-1 to S-4), which were fixed in the same way.
+The plan was reviewed before any design work against the requirements alone. Concrete cases were worked through it by reading and calculation, its budgets were recomputed, and only faults shown by a failing case were kept (DR-1 to DR-12). The plan was fixed as each row says, and no requirement was eased. A second review of the changed plan found four more faults (S-1 to S-4), which were fixed in the same way.
 
 The last column names what covers each fix, not whether it passes, which is recorded with the runs. A testbench run is written ``+test=NAME``. Synthesis, floorplan and placement are flow stages that exist now. Clock-tree synthesis, routing and the whole sign-off run come in a later stage of the flow, so the rows that rest on them are not yet covered.
 

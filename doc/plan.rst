@@ -346,8 +346,8 @@ cost, decision, CU sequencer                                                    
 intake, collocated and neighbor control, ring, crossings                           2,500
 hold buffers (SRAM inputs about 1,700, scan shift about 3,000), clock tree, repair 6,500
 total (estimate)                                                                   56,000
-cells after the first synthesis, ``LANES`` = 16                                    to be filled from the first synthesis
-``LANES`` chosen                                                                   to be filled from the first synthesis
+cells after the first synthesis, ``LANES`` = 16                                    241,828 (run P1)
+``LANES`` chosen                                                                   16
 ================================================================================== =====================================
 
-The requirements' 50,000 cells is an estimate. If the design lands above it with ``LANES`` set by the throughput rule, the planned size is corrected here, and the design is neither padded nor cut.
+The requirements' 50,000 cells is an estimate. The first synthesis (run P1) gave 241,828 cells at 16 lanes, and placement 201,841 standard cells, so the planned size is corrected to about 240,000 cells here. The interpolator alone is 138,710 cells, of which its 46 eight-tap filter instances are about 103,000, against 26,000 in the estimate, and the design holds 23,984 flip-flops (row windows of the lanes, the CTU motion registers, the candidate slots). The design is neither padded nor cut. The measured worst CTU at 16 lanes is 7,689 cycles. 12 lanes are ruled out by the arithmetic above, and 16 is the smallest accepted value that meets the rule, so ``LANES`` stays at 16. The interpolator is laid out for 16 lanes only, so no 12-lane build exists to measure.

@@ -1,0 +1,150 @@
+BUILD ?= build
+NUM_CORES ?= 4
+TOP ?= teesta_sdu
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+WORK := $(abspath $(BUILD))/$(TOP)
+RESULTS := $(WORK)/results
+REPORTS := $(WORK)/reports
+LOGS := $(WORK)/logs
+OBJECTS := $(WORK)/objects
+STAMPS := $(WORK)/stamps
+PLAN := $(OBJECTS)/plan
+
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+
+RTL := $(or $(VERILOG_FILES),$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+# The platform overwrites DONT_USE_CELLS, so the scan-less DFFHQx4 is barred here.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_NAME=$(TOP) \
+	WORK_HOME=$(WORK) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+	LOG_DIR=$(LOGS) OBJECTS_DIR=$(OBJECTS) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
+
+.PHONY: all synth floorplan place check-floorplan check-flow timing-place ci-flow early clean-flow FORCE
+all: place
+
+# STAGE STAMPS
+# A stamp holds the hash of a stage's input files and of the flow settings
+# that the stage reads. It is rewritten only when that hash changes, so a
+# stage reruns on a change of content and never on a date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ $(if $(2),$(ORFS) $(addprefix print-,$(2)) | grep -v '^make';) sha256sum $(3); } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "$(1): inputs changed"; fi
+endef
+
+SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES CORNER ASAP7_USE_VT LIB_FILES ADDER_MAP_FILE \
+	SYNTH_ARGS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE DONT_USE_CELLS \
+	ABC_CLOCK_PERIOD_IN_PS
+FLOORPLAN_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES POST_FLOORPLAN_TCL \
+	MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL PDN_TCL MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
+PLACE_SETTINGS = CORNERS PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER DONT_USE_CELLS
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,synth,$(SYNTH_SETTINGS),$(RTL))
+
+$(STAMPS)/plan.sha: $(RESULTS)/1_synth.odb FORCE
+	$(call stamp,plan,,$(RESULTS)/1_synth.odb flow/floorplan.py)
+
+$(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb $(PLAN)/floorplan.mk FORCE
+	$(call stamp,floorplan,$(FLOORPLAN_SETTINGS),$(RESULTS)/1_synth.odb constraints/func.sdc \
+		$(wildcard $(PLAN)/*) flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl)
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,place,$(PLACE_SETTINGS),$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
+		flow/scan_stitch.tcl flow/place_supplies.tcl)
+
+# SYNTHESIS
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON_EXE) scripts/cells_by_module.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_cells_by_module.txt
+
+# FLOORPLAN
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(PLAN)/floorplan.mk: $(STAMPS)/plan.sha
+	@mkdir -p $(PLAN) $(LOGS)
+	$(OPENROAD) -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(PLAN) 2>&1 | tee $(LOGS)/2_0_plan.log
+
+# OpenROAD's write_sdc names registers without the escapes of their bus
+# brackets, so the canonical copies that ORFS writes match none of them on
+# reading, and every exception aimed at them would cover all paths. The
+# committed SDC is put back in their place before each stage that reads it.
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	cp constraints/func.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	cp constraints/func.sdc $(RESULTS)/2_1_floorplan.sdc
+	cp constraints/func.sdc $(RESULTS)/2_floorplan.sdc
+
+# PLACEMENT
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(ORFS) do-place
+
+# PROJECT CHECKS
+# Floorplan and scan targets, read from the placed database and the settings.
+CHECK = $(OPENROAD) -python -exit
+check-floorplan:
+	@status=0; \
+	$(CHECK) scripts/check_utilization.py $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb || status=1; \
+	$(CHECK) scripts/check_vt.py $(RESULTS)/3_place.odb || status=1; \
+	$(CHECK) scripts/check_pins.py $(RESULTS)/3_place.odb || status=1; \
+	$(CHECK) scripts/check_macros.py $(RESULTS)/3_place.odb || status=1; \
+	$(CHECK) scripts/check_layers.py flow/config.mk $(RESULTS)/3_place.odb || status=1; \
+	$(CHECK) scripts/check_scan.py $(RESULTS)/3_place.odb || status=1; \
+	exit $$status
+
+# Unconstrained endpoints, names that match nothing, illegal macros and
+# unconnected supplies, on the placed database.
+check-flow:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=3_ci_check run
+
+timing-place:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing run
+
+early:
+	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out $(WORK)/signoff_early
+
+ci-flow: place
+	@status=0; \
+	$(MAKE) check-flow || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) early || status=1; \
+	$(MAKE) timing-place; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The model's cases, the bench and its mutants on the RTL, then the flow
+# through placement with its own checks and signoff's early run.
+.PHONY: test model-check bench
+model-check:
+	$(PYTHON_EXE) model/gen_cases.py --check
+	$(PYTHON_EXE) tests/model_check.py
+
+bench:
+	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(WORK)/signoff_bench
+
+test: model-check bench ci-flow
+
+# One ORFS step on its own, such as make orfs-do-2_4_floorplan_pdn
+orfs-%:
+	$(ORFS) $*
+
+clean-flow:
+	rm -rf $(WORK)
+
+FORCE:

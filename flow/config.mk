@@ -1,0 +1,62 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME ?= teesta_sdu
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM MACROS
+SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(KIT_DIR)/lib/NLDM/$(sram).lib)
+
+# SYNTHESIS
+# The slow corner maps the logic. LVT gives the flops and clock buffers, and
+# SLVT is there for the paths that need it. The stock adder map (FAx1, HAxp5)
+# is dropped because it builds slow carry chains at SS.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# REPORTS
+# The stock metrics report takes minutes a stage at this size. Timing at
+# placement is reported by flow/place_timing.tcl instead.
+export SKIP_REPORT_METRICS = 1
+
+# ANALYSIS CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# flow/floorplan.py writes the outline, the macro places and the pin places
+# from the synthesized design into this file.
+FLOORPLAN_PLAN ?= $(OBJECTS_DIR)/plan/floorplan.mk
+-include $(FLOORPLAN_PLAN)
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_supplies.tcl
+
+# CLOCK TREE
+# The SRAM clock pins are taken off the macro tree and tapped ahead of the
+# register tree, sized at FF (about 40 ps there, 70 ps at SS), so that the
+# 50 ps SRAM hold is met without a hold buffer on each of the 1,638 inputs.

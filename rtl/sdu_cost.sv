@@ -44,23 +44,49 @@ module sdu_cost #(
   localparam logic [19:0] COST_MAX = 20'hfffff;
 
   // SLOT TABLE
-  logic [19:0] start_cost [SLOTS];
-  logic        et_off     [SLOTS];
-  logic        cu_last    [SLOTS];
-  logic        src_buf    [SLOTS];
-  logic [21:0] lambda_bits;
-  logic [2:0]  bits;
+  // The candidate's fields are registered before the table write, so that the multiply
+  // starts at a register. No block of a slot arrives within a cycle of its allocation.
+  logic [19:0]          start_cost [SLOTS];
+  logic                 et_off     [SLOTS];
+  logic                 cu_last    [SLOTS];
+  logic                 src_buf    [SLOTS];
+  logic                 table_write;
+  logic [SLOT_BITS-1:0] table_slot;
+  logic [19:0]          table_lambda;
+  logic [2:0]           table_index;
+  logic                 table_et_off;
+  logic                 table_src_buf;
+  logic [21:0]          lambda_bits;
+  logic [2:0]           bits;
 
-  // estimated bits min(k + 1, 4)
-  assign bits = alloc_index >= 3'd3 ? 3'd4 : alloc_index + 3'd1;
-  assign lambda_bits = alloc_lambda * bits;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= alloc;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (alloc) begin
-      start_cost[alloc_slot] <= lambda_bits > 22'(COST_MAX) ? COST_MAX : lambda_bits[19:0];
-      et_off[alloc_slot] <= alloc_et_off;
-      cu_last[alloc_slot] <= alloc_index == 3'd4;
-      src_buf[alloc_slot] <= alloc_src_buf;
+      table_slot <= alloc_slot;
+      table_lambda <= alloc_lambda;
+      table_index <= alloc_index;
+      table_et_off <= alloc_et_off;
+      table_src_buf <= alloc_src_buf;
+    end
+  end
+
+  // estimated bits min(k + 1, 4)
+  assign bits = table_index >= 3'd3 ? 3'd4 : table_index + 3'd1;
+  assign lambda_bits = table_lambda * bits;
+
+  always_ff @(posedge clk) begin
+    if (table_write) begin
+      start_cost[table_slot] <= lambda_bits > 22'(COST_MAX) ? COST_MAX : lambda_bits[19:0];
+      et_off[table_slot] <= table_et_off;
+      cu_last[table_slot] <= table_index == 3'd4;
+      src_buf[table_slot] <= table_src_buf;
     end
   end
 

@@ -117,8 +117,30 @@ module sdu_decision #(
   logic [1:0]       ref1;
   logic [255:0]     vectors;
 
+  // The winner's entry is taken through a one-hot select registered from the next head
+  // of the result queue, so that the wide table multiplexer starts at a register.
+  logic [POINTER-1:0] read_next;
+  logic [SLOTS-1:0]   winner_pick;
+
+  assign read_next = !result_pop ? read_pointer
+                     : read_pointer == POINTER'(PENDING - 1) ? '0 : read_pointer + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (cu_done && write_pointer == read_next) begin
+      winner_pick <= SLOTS'(1) << cu_slot;
+    end else begin
+      winner_pick <= SLOTS'(1) << result_slot[read_next];
+    end
+  end
+
+  always_comb begin
+    winner = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      winner = winner | ({ENTRY{winner_pick[s]}} & entry[s]);
+    end
+  end
+
   assign slot = result_slot[read_pointer];
-  assign winner = entry[slot];
   assign {cu_id, pic_tag, index, dual, quad, ref0, ref1, vectors} = winner;
   assign load = result_count != '0 && !dec_valid;
   assign last_beat = beat == (quad ? 3'd4 : 3'd1);

@@ -76,17 +76,18 @@ module sdu_front
   //   cycle  collocated path (64x64)                 predictor path, write-back pending
   //   0      intake, window read q0                  intake, write-back applied at edge 1
   //   1      window read q1                          fence open, A issued
-  //   2      read q2, q0 hypothesis and inv(ds)      B issued
-  //   3      read q3, q0 v * inv                     A factor, C issued
-  //   4      q0 * dist                               A multiply, D issued
-  //   5      q0 rounded into cand_mv, q3 select      A rounded, D entry next cycle
-  //   6      q3 v * inv                              D factor
-  //   7      q3 * dist                               D multiply
-  //   8      q3 rounded, cand_valid at edge 9        D rounded
-  //   9      cand_valid                              median into cand_mv
-  //   10                                             cand_valid
+  //   2      read q2, q0 hypothesis and factors      B issued
+  //   3      read q3, q0 carry-save product          A factor, C issued
+  //   4      q0 add                                  A carry-save product, D issued
+  //   5      q0 clipped, q3 hypothesis and factors   A add, D entry next cycle
+  //   6      q0 into cand_mv, q3 carry-save product  A clipped, D factor
+  //   7      q3 add                                  D carry-save product
+  //   8      q3 clipped                              D add, range of A and B registered
+  //   9      q3 into cand_mv, cand_valid at edge 10  D clipped
+  //   10     cand_valid                              median into cand_mv
+  //   11                                             cand_valid
   //
-  // A 16x16 CU presents candidate 0 in cycle 6 on the collocated path.
+  // A 16x16 CU presents candidate 0 in cycle 7 on the collocated path.
   // A pending close write-back adds nothing, because neighbor reads take the
   // banks ahead of the close carry.
 
@@ -204,6 +205,9 @@ module sdu_front
   logic                     cu_src;
   logic                     cu_win;
   logic [3:0]               cu_slot;
+  logic [LAMBDA_WIDTH-1:0]  cu_lambda;
+  logic [DIM_WIDTH-1:0]     cu_width;
+  logic [DIM_WIDTH-1:0]     cu_height;
   logic [3:0]               in_slot;
   logic [1:0][3:0]          set_slot;
 
@@ -229,6 +233,9 @@ module sdu_front
       cu_id <= in_data[52:45];
       cu_set <= in_set;
       cu_b <= set_type[in_set];
+      cu_lambda <= set_lambda[in_set];
+      cu_width <= set_width[in_set];
+      cu_height <= set_height[in_set];
       cu_src <= new_src;
       cu_win <= new_win;
       cu_slot <= in_slot;
@@ -435,8 +442,8 @@ module sdu_front
     .rd_x8(cu_x[11:3]),
     .rd_y8(cu_y[11:3]),
     .rd_size(cu_size),
-    .rd_width8(cand_width[11:3]),
-    .rd_height8(cand_height[11:3]),
+    .rd_width8(cu_width[11:3]),
+    .rd_height8(cu_height[11:3]),
     .rd_ack(rd_ack),
     .nbr_valid(nbr_valid),
     .nbr_index(nbr_index),
@@ -515,25 +522,55 @@ module sdu_front
     .sym_res_mv(sym_res_mv)
   );
 
+  logic [3:0]               search_dual;
+  logic [3:0]               search_list0;
+  logic [3:0][1:0]          search_ref0;
+  logic [3:0]               search_list1;
+  logic [3:0][1:0]          search_ref1;
+  logic [3:0][63:0]         search_mv;
+  logic [13:0]              search_sym_x;
+  logic [13:0]              search_sym_y;
   logic [3:0]               spatial_dual;
   logic [3:0]               spatial_list0;
   logic [3:0][1:0]          spatial_ref0;
   logic [3:0]               spatial_list1;
   logic [3:0][1:0]          spatial_ref1;
   logic [3:0][63:0]         spatial_mv;
+  logic                     spatial_ready;      // all six neighbors searched
 
   sdu_spatial u_spatial (
     .cu_b(cu_b),
     .entry(neighbor),
-    .cand_dual(spatial_dual),
-    .cand_list0(spatial_list0),
-    .cand_ref0(spatial_ref0),
-    .cand_list1(spatial_list1),
-    .cand_ref1(spatial_ref1),
-    .cand_mv(spatial_mv),
-    .sym_x(sym_x),
-    .sym_y(sym_y)
+    .cand_dual(search_dual),
+    .cand_list0(search_list0),
+    .cand_ref0(search_ref0),
+    .cand_list1(search_list1),
+    .cand_ref1(search_ref1),
+    .cand_mv(search_mv),
+    .sym_x(search_sym_x),
+    .sym_y(search_sym_y)
   );
+
+  // The search result is registered, so the candidate register and the
+  // symmetric scaling start from flops.
+  always_ff @(posedge clk) begin
+    spatial_dual <= search_dual;
+    spatial_list0 <= search_list0;
+    spatial_ref0 <= search_ref0;
+    spatial_list1 <= search_list1;
+    spatial_ref1 <= search_ref1;
+    spatial_mv <= search_mv;
+    sym_x <= search_sym_x;
+    sym_y <= search_sym_y;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spatial_ready <= 1'b0;
+    end else begin
+      spatial_ready <= !intake && neighbor_count == 3'd6;
+    end
+  end
 
   // CANDIDATE SEQUENCE
 
@@ -556,8 +593,8 @@ module sdu_front
   assign out_free = !cand_valid || cand_ready;
   assign spatial_k = 2'(next_index - 3'd1);
   assign spatial_load = cu_active && next_index != 3'd0 && next_index <= 3'd4 && out_free
-                     && neighbor_count == 3'd6 && !(cu_b && next_index == 3'd3 && !sym_done);
-  assign sym_valid = cu_active && cu_b && neighbor_count == 3'd6 && !sym_issued;
+                     && spatial_ready && !(cu_b && next_index == 3'd3 && !sym_done);
+  assign sym_valid = cu_active && cu_b && spatial_ready && !sym_issued;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -654,9 +691,9 @@ module sdu_front
   assign cand_x = cu_x;
   assign cand_y = cu_y;
   assign cand_size = cu_size;
-  assign cand_lambda = set_lambda[cu_set];
-  assign cand_width = set_width[cu_set];
-  assign cand_height = set_height[cu_set];
+  assign cand_lambda = cu_lambda;
+  assign cand_width = cu_width;
+  assign cand_height = cu_height;
   assign cand_et_off = cu_et_off;
   assign cand_src_buf = cu_src;
 

@@ -46,16 +46,16 @@ module sdu_interp #(
   localparam int VCOLS = GROUP + 7;              // vertical sums per group and step
   localparam int ROW_BITS = 8 * sdu_pkg::PATCH_ROWS;
   localparam int META = SLOT_BITS + 4 + 1 + 1 + 8 + 1 + 1 + 4 + 4 + 1;
-  localparam int STAGES = 5;
+  localparam int STAGES = 7;
 
   if (sdu_pkg::LANES != 16) begin : g_lanes_check
     $error("sdu_interp is laid out for 16 lanes, two phases of eight columns");
   end
 
   // TOKEN PIPELINE
-  // Stage 0 meets the window, 1 the vertical partial sums, 2 the vertical sums, 3 the
-  // lane partial sums, 4 the lane samples. Every stage drops a token whose slot is
-  // cancelled.
+  // Stage 0 meets the window, 1 the vertical partial sums, 2 the vertical pair sums,
+  // 3 the lane taps, 4 the lane carry-save sums, 5 the lane totals, 6 the lane samples.
+  // Every stage drops a token whose slot is cancelled.
   logic [STAGES-1:0]    stage_valid;
   logic [META-1:0]      stage_meta [STAGES];
   logic [META-1:0]      tok_meta;
@@ -136,8 +136,7 @@ module sdu_interp #(
 
     // step columns and fractions
     // A one-hypothesis step gives the left columns to group 0 and the right ones to group 1.
-    // Column select and fractions are taken one stage early, so that each filter has its
-    // own copy in a register.
+    // The filters register the column select and fractions themselves, one stage early.
     logic       phase_in;
     logic [1:0] frac_y_in;
     logic [1:0] frac_x_early;
@@ -152,27 +151,26 @@ module sdu_interp #(
     // order gives the same samples as horizontal first for every fraction pair.
     logic signed [15:0] vertical_part   [VCOLS][4];
     logic signed [15:0] vertical_part_q [VCOLS][4];
-    logic signed [15:0] vertical_q      [VCOLS];
+    logic signed [15:0] vertical_pair_q [VCOLS][2];
+    logic signed [15:0] vertical_sum    [VCOLS];
 
     for (genvar c = 0; c < VCOLS; c++) begin : g_vertical
-      logic        phase_q;
-      logic [3:0]  frac_select;
       logic [63:0] pixels;
-
-      always_ff @(posedge clk) begin
-        phase_q <= phase_in;
-        frac_select <= 4'b0001 << frac_y_in;
-      end
+      logic [63:0] pixels_right;
 
       always_comb begin
         for (int k = 0; k < 8; k++) begin
-          pixels[8*k +: 8] = phase_q ? window[k][8*(c+GROUP) +: 8] : window[k][8*c +: 8];
+          pixels[8*k +: 8] = window[k][8*c +: 8];
+          pixels_right[8*k +: 8] = window[k][8*(c+GROUP) +: 8];
         end
       end
 
       sdu_back_filter #(.IN_WIDTH(8), .IN_SIGNED(1'b0), .OUT_WIDTH(16)) u_filter (
-        .frac_select(frac_select),
+        .clk(clk),
+        .frac(frac_y_in),
+        .source(phase_in),
         .taps_in(pixels),
+        .taps_alt(pixels_right),
         .part_a(vertical_part[c][0]),
         .part_b(vertical_part[c][1]),
         .part_c(vertical_part[c][2]),
@@ -183,9 +181,11 @@ module sdu_interp #(
         for (int p = 0; p < 4; p++) begin
           vertical_part_q[c][p] <= vertical_part[c][p];
         end
-        vertical_q[c] <= vertical_part_q[c][0] + vertical_part_q[c][1] + vertical_part_q[c][2]
-                         + vertical_part_q[c][3];
+        vertical_pair_q[c][0] <= vertical_part_q[c][0] + vertical_part_q[c][1];
+        vertical_pair_q[c][1] <= vertical_part_q[c][2] + vertical_part_q[c][3];
       end
+
+      assign vertical_sum[c] = vertical_pair_q[c][0] + vertical_pair_q[c][1];
     end
 
     // lanes
@@ -194,7 +194,7 @@ module sdu_interp #(
 
       always_comb begin
         for (int k = 0; k < 8; k++) begin
-          column[16*k +: 16] = vertical_q[j+k];
+          column[16*k +: 16] = vertical_sum[j+k];
         end
       end
 
@@ -215,8 +215,8 @@ module sdu_interp #(
     assign average[j] = 8'(({1'b0, sample[0][j]} + {1'b0, sample[1][j]} + 9'd1) >> 1);
 
     always_ff @(posedge clk) begin
-      pred_data[8*j +: 8] <= dual_of[4] ? average[j] : sample[0][j];
-      pred_data[8*(j+GROUP) +: 8] <= dual_of[4] ? average[j] : sample[1][j];
+      pred_data[8*j +: 8] <= dual_of[6] ? average[j] : sample[0][j];
+      pred_data[8*(j+GROUP) +: 8] <= dual_of[6] ? average[j] : sample[1][j];
     end
   end
 
@@ -224,13 +224,13 @@ module sdu_interp #(
     if (rst) begin
       pred_valid <= 1'b0;
     end else begin
-      pred_valid <= stage_valid[4] && live[slot_of[4]];
+      pred_valid <= stage_valid[6] && live[slot_of[6]];
     end
   end
 
   always_ff @(posedge clk) begin
-    {pred_slot, pred_row, pred_phase, pred_full} <= {slot_of[4], row_of[4], phase_of[4], !dual_of[4]};
-    {pred_first, pred_last, pred_blk_x, pred_blk_y, pred_src_buf} <= stage_meta[4][10:0];
+    {pred_slot, pred_row, pred_phase, pred_full} <= {slot_of[6], row_of[6], phase_of[6], !dual_of[6]};
+    {pred_first, pred_last, pred_blk_x, pred_blk_y, pred_src_buf} <= stage_meta[6][10:0];
   end
 
 endmodule

@@ -199,13 +199,27 @@ module sdu_nbr_store (
 
   assign busy = carry_busy;
 
-  logic [61:0]      carry_even;
-  logic [61:0]      carry_odd;
+  // Each carry pointer's next column is read from the bottom row a cycle
+  // ahead, so the banks' write data come from flops. The close forwards its
+  // own write-back into column 0.
+  logic [61:0]      carry_even;         // column 2 * even_step
+  logic [61:0]      carry_odd;          // column 2 * odd_step - 1
   logic [1:0]       odd_column;
+  logic [1:0]       even_next;
 
   assign odd_column = 2'(odd_step - 3'd1);
-  assign carry_even = carry_written[{even_step[1:0], 1'b0}] ? ctu_entry[{3'd7, even_step[1:0], 1'b0}] : '0;
-  assign carry_odd = carry_written[{odd_column, 1'b1}] ? ctu_entry[{3'd7, odd_column, 1'b1}] : '0;
+  assign even_next = 2'(even_step + 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (close) begin
+      carry_even <= (hit[56] || ctu_written[56]) ? (hit[56] ? wb_entry : ctu_entry[56]) : '0;
+    end else if (even_go) begin
+      carry_even <= carry_written[{even_next, 1'b0}] ? ctu_entry[{3'd7, even_next, 1'b0}] : '0;
+    end
+    if (odd_go) begin
+      carry_odd <= carry_written[{odd_step[1:0], 1'b1}] ? ctu_entry[{3'd7, odd_step[1:0], 1'b1}] : '0;
+    end
+  end
 
   // READ POSITIONS
 
@@ -214,59 +228,83 @@ module sdu_nbr_store (
   logic [8:0]       cu_x8;
   logic [8:0]       cu_y8;
   logic [3:0]       span;               // CU size in 8x8 units
-  logic signed [10:0] dx;
-  logic signed [10:0] dy;
   logic signed [10:0] px8;
   logic signed [10:0] py8;
-  logic             outside;
-  logic             above_row;
-  logic             left_of_ctu;
-  logic             right_of_ctu;
   source_t          source;
   logic             blocked;
   logic             issue;
+  logic signed [10:0] each_px8 [6];
+  logic signed [10:0] each_py8 [6];
+  source_t          each_source [6];
 
   assign fence_open = 8'(applied_count - rd_fence) < 8'd128;
   assign cu_x8 = rd_x8;
   assign cu_y8 = rd_y8;
   assign span = 4'd2 << rd_size;
 
-  always_comb begin
-    case (rd_pos)
-      3'd0: begin dx = -11'sd1; dy = 11'sd0; end                        // A
-      3'd1: begin dx = 11'sd0; dy = -11'sd1; end                        // B
-      3'd2: begin dx = 11'(span); dy = -11'sd1; end                     // C
-      3'd3: begin dx = -11'sd1; dy = -11'sd1; end                       // D
-      3'd4: begin dx = -11'sd1; dy = 11'(span) - 11'sd1; end            // F
-      default: begin dx = 11'(span) - 11'sd1; dy = -11'sd1; end         // G
-    endcase
+  // All six positions are resolved side by side and rd_pos only picks one,
+  // so the position counter does not lead into the adders.
+  for (genvar k = 0; k < 6; k++) begin : g_position
+    logic signed [10:0] dx;
+    logic signed [10:0] dy;
+    logic signed [10:0] x;
+    logic signed [10:0] y;
+    logic             outside;
+    logic             above_row;
+    logic             left_of_ctu;
+    logic             right_of_ctu;
+
+    always_comb begin
+      case (k)
+        0: begin dx = -11'sd1; dy = 11'sd0; end                         // A
+        1: begin dx = 11'sd0; dy = -11'sd1; end                         // B
+        2: begin dx = 11'(span); dy = -11'sd1; end                      // C
+        3: begin dx = -11'sd1; dy = -11'sd1; end                        // D
+        4: begin dx = -11'sd1; dy = 11'(span) - 11'sd1; end             // F
+        default: begin dx = 11'(span) - 11'sd1; dy = -11'sd1; end       // G
+      endcase
+    end
+
+    assign x = $signed({2'b00, cu_x8}) + dx;
+    assign y = $signed({2'b00, cu_y8}) + dy;
+    assign outside = x[10] || y[10]
+                  || (x >= $signed({2'b00, rd_width8}))
+                  || (y >= $signed({2'b00, rd_height8}));
+    assign above_row = dy[10] && (cu_y8[2:0] == 3'd0);
+    assign left_of_ctu = dx[10] && (cu_x8[2:0] == 3'd0);
+    assign right_of_ctu = !dx[10] && (({1'b0, cu_x8[2:0]} + dx[3:0]) >= 4'd8);
+
+    always_comb begin
+      if (outside || (!above_row && right_of_ctu)) begin
+        each_source[k] = SOURCE_NONE;
+      end else if (!above_row && left_of_ctu) begin
+        each_source[k] = SOURCE_LEFT;
+      end else if (!above_row) begin
+        each_source[k] = SOURCE_CTU;
+      end else if (left_of_ctu) begin
+        each_source[k] = SOURCE_CORNER;
+      end else if (carry_busy && x[8:3] == carry_ctu) begin
+        each_source[k] = SOURCE_CARRY;
+      end else if (x[0]) begin
+        each_source[k] = SOURCE_BANK1;
+      end else begin
+        each_source[k] = SOURCE_BANK0;
+      end
+    end
+
+    assign each_px8[k] = x;
+    assign each_py8[k] = y;
   end
 
-  assign px8 = $signed({2'b00, cu_x8}) + dx;
-  assign py8 = $signed({2'b00, cu_y8}) + dy;
-  assign outside = px8[10] || py8[10]
-                || (px8 >= $signed({2'b00, rd_width8}))
-                || (py8 >= $signed({2'b00, rd_height8}));
-  assign above_row = dy[10] && (cu_y8[2:0] == 3'd0);
-  assign left_of_ctu = dx[10] && (cu_x8[2:0] == 3'd0);
-  assign right_of_ctu = !dx[10] && (({1'b0, cu_x8[2:0]} + dx[3:0]) >= 4'd8);
-
   always_comb begin
-    if (outside || (!above_row && right_of_ctu)) begin
-      source = SOURCE_NONE;
-    end else if (!above_row && left_of_ctu) begin
-      source = SOURCE_LEFT;
-    end else if (!above_row) begin
-      source = SOURCE_CTU;
-    end else if (left_of_ctu) begin
-      source = SOURCE_CORNER;
-    end else if (carry_busy && px8[8:3] == carry_ctu) begin
-      source = SOURCE_CARRY;
-    end else if (px8[0]) begin
-      source = SOURCE_BANK1;
-    end else begin
-      source = SOURCE_BANK0;
-    end
+    case (rd_pos)
+      3'd0: begin px8 = each_px8[0]; py8 = each_py8[0]; source = each_source[0]; end
+      3'd1: begin px8 = each_px8[1]; py8 = each_py8[1]; source = each_source[1]; end
+      3'd2: begin px8 = each_px8[2]; py8 = each_py8[2]; source = each_source[2]; end
+      3'd3: begin px8 = each_px8[3]; py8 = each_py8[3]; source = each_source[3]; end
+      3'd4: begin px8 = each_px8[4]; py8 = each_py8[4]; source = each_source[4]; end
+      default: begin px8 = each_px8[5]; py8 = each_py8[5]; source = each_source[5]; end
+    endcase
   end
 
   // The corner is ready for a read issued after its bank read.
@@ -312,11 +350,15 @@ module sdu_nbr_store (
   assign read_bank0 = issue && source == SOURCE_BANK0;
   assign read_bank1 = issue && source == SOURCE_BANK1;
 
+  // Write data does not wait for the read decision, because a read leaves
+  // the write enable low.
+  assign bank0_wdata = sweep_busy ? 64'd0 : {2'b00, carry_even};
+  assign bank1_wdata = sweep_busy ? 64'd0 : {2'b00, carry_odd};
+
   always_comb begin
     bank0_ce = 1'b0;
     bank0_we = 1'b0;
     bank0_address = read_address;
-    bank0_wdata = '0;
     if (sweep_busy) begin
       bank0_ce = 1'b1;
       bank0_we = 1'b1;
@@ -327,7 +369,6 @@ module sdu_nbr_store (
       bank0_ce = 1'b1;
       bank0_we = 1'b1;
       bank0_address = {carry_ctu, even_step[1:0]};
-      bank0_wdata = {2'b00, carry_even};
     end
   end
 
@@ -335,7 +376,6 @@ module sdu_nbr_store (
     bank1_ce = 1'b0;
     bank1_we = 1'b0;
     bank1_address = read_address;
-    bank1_wdata = '0;
     if (sweep_busy) begin
       bank1_ce = 1'b1;
       bank1_we = 1'b1;
@@ -349,7 +389,6 @@ module sdu_nbr_store (
       bank1_ce = 1'b1;
       bank1_we = 1'b1;
       bank1_address = {carry_ctu, odd_column};
-      bank1_wdata = {2'b00, carry_odd};
     end
   end
 
@@ -394,8 +433,10 @@ module sdu_nbr_store (
   logic             r1_valid;
   logic [2:0]       r1_pos;
   source_t          r1_source;
-  logic [5:0]       r1_ctu_index;
+  logic [63:0]      r1_ctu_select;      // one-hot entry of a CTU or carry read
   logic [2:0]       r1_row;
+  logic [63:0]      ctu_hit;
+  logic [61:0]      ctu_read;
   logic [61:0]      read_entry;
 
   always_ff @(posedge clk) begin
@@ -409,14 +450,30 @@ module sdu_nbr_store (
   always_ff @(posedge clk) begin
     r1_pos <= rd_pos;
     r1_source <= source;
-    r1_ctu_index <= (source == SOURCE_CARRY) ? {3'd7, px8[2:0]} : {py8[2:0], px8[2:0]};
+    for (int e = 0; e < 64; e++) begin
+      r1_ctu_select[e] <= (source == SOURCE_CARRY) ? (e / 8 == 7 && 3'(e % 8) == px8[2:0])
+                                                   : (3'(e / 8) == py8[2:0] && 3'(e % 8) == px8[2:0]);
+    end
     r1_row <= py8[2:0];
+  end
+
+  // The 64-entry read is decoded at issue and taken as an AND-OR, so the
+  // read stage has no wide index fanout. The written bits are checked in the
+  // read stage, because a write-back may land between issue and read.
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      ctu_hit[e] = r1_ctu_select[e] && ((r1_source == SOURCE_CARRY) ? carry_written[e % 8] : ctu_written[e]);
+    end
+    ctu_read = '0;
+    for (int e = 0; e < 64; e++) begin
+      ctu_read = ctu_read | (ctu_entry[e] & {62{ctu_hit[e]}});
+    end
   end
 
   always_comb begin
     case (r1_source)
-      SOURCE_CTU: read_entry = ctu_written[r1_ctu_index] ? ctu_entry[r1_ctu_index] : '0;
-      SOURCE_CARRY: read_entry = carry_written[r1_ctu_index[2:0]] ? ctu_entry[r1_ctu_index] : '0;
+      SOURCE_CTU: read_entry = ctu_read;
+      SOURCE_CARRY: read_entry = ctu_read;
       SOURCE_LEFT: read_entry = left_written[r1_row] ? left_entry[r1_row] : '0;
       SOURCE_CORNER: read_entry = corner_entry;
       SOURCE_BANK0: read_entry = bank0_rdata[61:0];

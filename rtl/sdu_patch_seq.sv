@@ -78,8 +78,10 @@ module sdu_patch_seq #(
   logic                 seq_list1;
   logic [1:0]           seq_ref1;
   logic [255:0]         seq_mv;
-  logic [11:0]          seq_width;
-  logic [11:0]          seq_height;
+  logic [12:0]          seq_limit_x;   // width - 1
+  logic [12:0]          seq_limit_y;
+  logic [12:0]          seq_bound_x;   // width + 3
+  logic [12:0]          seq_bound_y;
   logic                 seq_src_buf;
   logic [1:0]           tile_x;
   logic [1:0]           tile_y;
@@ -89,55 +91,23 @@ module sdu_patch_seq #(
   logic [7:0]           next_tag [2];
 
   // REQUEST
-  // While the sequencer is idle, requests are formed from the candidate bus, so that a
-  // candidate's first request is loaded at the edge that takes the candidate.
-  logic [SLOT_BITS-1:0] now_slot;
-  logic [11:0]          now_x;
-  logic [11:0]          now_y;
-  logic [1:0]           now_size;
-  logic                 now_dual;
-  logic                 now_list0;
-  logic [1:0]           now_ref0;
-  logic                 now_list1;
-  logic [1:0]           now_ref1;
-  logic [11:0]          now_width;
-  logic [11:0]          now_height;
-  logic                 now_src_buf;
-  logic [1:0]           now_tile_x;
-  logic [1:0]           now_tile_y;
-  logic                 now_hyp;
-  logic                 now_live;
+  // Requests are formed from the sequencer registers only, so that the candidate bus and
+  // its handshake reach nothing but those registers. A candidate's first request is
+  // issued one cycle after the edge that takes it.
+  logic                 seq_live;
 
-  assign now_slot = seq_active ? seq_slot : start_slot;
-  assign now_x = seq_active ? seq_x : cand_x;
-  assign now_y = seq_active ? seq_y : cand_y;
-  assign now_size = seq_active ? seq_size : cand_size;
-  assign now_dual = seq_active ? seq_dual : cand_dual;
-  assign now_list0 = seq_active ? seq_list0 : cand_list0;
-  assign now_ref0 = seq_active ? seq_ref0 : cand_ref0;
-  assign now_list1 = seq_active ? seq_list1 : cand_list1;
-  assign now_ref1 = seq_active ? seq_ref1 : cand_ref1;
-  assign now_width = seq_active ? seq_width : cand_width;
-  assign now_height = seq_active ? seq_height : cand_height;
-  assign now_src_buf = seq_active ? seq_src_buf : cand_src_buf;
-  assign now_tile_x = seq_active ? tile_x : 2'd0;
-  assign now_tile_y = seq_active ? tile_y : 2'd0;
-  assign now_hyp = seq_active && hyp;
-  assign now_live = seq_active ? !cancel[seq_slot] : start;
+  assign seq_live = seq_active && !cancel[seq_slot];
 
   logic [1:0]         side_last;
   logic [1:0]         next_tile_x;
   logic [1:0]         next_tile_y;
   logic [1:0]         quadrant;
-  logic [63:0]        vector_set;
   logic [15:0]        mv_x;
   logic [15:0]        mv_y;
   logic [12:0]        pos_x;
   logic [12:0]        pos_y;
   logic [12:0]        origin_x;
   logic [12:0]        origin_y;
-  logic [12:0]        limit_x;
-  logic [12:0]        limit_y;
   logic [12:0]        clip_x;
   logic [12:0]        clip_y;
   logic               tile_first;
@@ -147,12 +117,9 @@ module sdu_patch_seq #(
   logic [2:0]         channel_count [2];
   logic [2:0]         tile_count;
 
-  assign side_last = now_size == 2'd0 ? 2'd0 : now_size == 2'd1 ? 2'd1 : 2'd3;
-  assign vector_set = seq_active ? seq_vector : cand_mv[63:0];
-  assign mv_x = now_hyp ? vector_set[47:32] : vector_set[15:0];
-  assign mv_y = now_hyp ? vector_set[63:48] : vector_set[31:16];
-  assign pos_x = {1'b0, now_x} + {7'd0, now_tile_x, 4'd0};
-  assign pos_y = {1'b0, now_y} + {7'd0, now_tile_y, 4'd0};
+  assign side_last = seq_size == 2'd0 ? 2'd0 : seq_size == 2'd1 ? 2'd1 : 2'd3;
+  assign mv_x = hyp ? seq_vector[47:32] : seq_vector[15:0];
+  assign mv_y = hyp ? seq_vector[63:48] : seq_vector[31:16];
 
   // origin clamped to [-22, size - 1]; the cache pads by replication
   // The two bounds are tested on their own adders, beside the origin's.
@@ -171,35 +138,38 @@ module sdu_patch_seq #(
   assign origin_y = 13'($signed({2'b00, pos_y}) + step_y - 15'sd3);
   assign low_x = $signed({2'b00, pos_x}) + step_x + 15'sd19;
   assign low_y = $signed({2'b00, pos_y}) + step_y + 15'sd19;
-  assign high_x = $signed({2'b00, pos_x}) + step_x - 15'sd3 - $signed({3'b000, now_width});
-  assign high_y = $signed({2'b00, pos_y}) + step_y - 15'sd3 - $signed({3'b000, now_height});
-  assign limit_x = {1'b0, now_width} - 13'd1;
-  assign limit_y = {1'b0, now_height} - 13'd1;
-  assign clip_x = low_x[14] ? -13'sd22 : !high_x[14] ? limit_x : origin_x;
-  assign clip_y = low_y[14] ? -13'sd22 : !high_y[14] ? limit_y : origin_y;
+  assign high_x = $signed({2'b00, pos_x}) + step_x - $signed({2'b00, seq_bound_x});
+  assign high_y = $signed({2'b00, pos_y}) + step_y - $signed({2'b00, seq_bound_y});
+  assign clip_x = low_x[14] ? -13'sd22 : !high_x[14] ? seq_limit_x : origin_x;
+  assign clip_y = low_y[14] ? -13'sd22 : !high_y[14] ? seq_limit_y : origin_y;
 
   // next tile and its vector set, one quadrant each for a temporal 32x32 or 64x64 CU
-  assign next_tile_x = now_tile_x == side_last ? 2'd0 : now_tile_x + 2'd1;
-  assign next_tile_y = now_tile_x == side_last ? now_tile_y + 2'd1 : now_tile_y;
+  assign next_tile_x = tile_x == side_last ? 2'd0 : tile_x + 2'd1;
+  assign next_tile_y = tile_x == side_last ? tile_y + 2'd1 : tile_y;
   assign quadrant = !seq_quad ? 2'd0 : seq_size == 2'd1 ? {next_tile_y[0], next_tile_x[0]}
                                                          : {next_tile_y[1], next_tile_x[1]};
 
+  // The tile position and the picture bounds are held in registers, so that the request
+  // takes a single adder row ahead of the clip.
   always_ff @(posedge clk) begin
     if (start) begin
-      // a one-hypothesis 32x32 candidate may already be on its second tile, quadrant 1
-      seq_vector <= (tile_push && cand_quad && cand_size == 2'd1) ? cand_mv[127:64] : cand_mv[63:0];
+      seq_vector <= cand_mv[63:0];
+      pos_x <= {1'b0, cand_x};
+      pos_y <= {1'b0, cand_y};
     end else if (tile_push) begin
       seq_vector <= seq_mv[64*quadrant +: 64];
+      pos_x <= {1'b0, seq_x} + {7'd0, next_tile_x, 4'd0};
+      pos_y <= {1'b0, seq_y} + {7'd0, next_tile_y, 4'd0};
     end
   end
 
-  assign tile_first = now_tile_x == 2'd0 && now_tile_y == 2'd0;
-  assign tile_last = now_tile_x == side_last && now_tile_y == side_last;
+  assign tile_first = tile_x == 2'd0 && tile_y == 2'd0;
+  assign tile_last = tile_x == side_last && tile_y == side_last;
 
-  assign issue = now_live && !ref_req_valid
-                 && channel_count[now_hyp] < 3'(DEPTH)
-                 && (now_hyp || tile_count < 3'(TILES));
-  assign tile_push = issue && (now_hyp || !now_dual);
+  assign issue = seq_live && !ref_req_valid
+                 && channel_count[hyp] < 3'(DEPTH)
+                 && (hyp || tile_count < 3'(TILES));
+  assign tile_push = issue && (hyp || !seq_dual);
   assign active = seq_active;
 
   always_ff @(posedge clk) begin
@@ -220,7 +190,7 @@ module sdu_patch_seq #(
         seq_active <= 1'b0;
       end
       if (issue) begin
-        next_tag[now_hyp] <= next_tag[now_hyp] + 8'd1;
+        next_tag[hyp] <= next_tag[hyp] + 8'd1;
         if (!tile_push) begin
           hyp <= 1'b1;
         end else begin
@@ -248,11 +218,13 @@ module sdu_patch_seq #(
       seq_list1 <= cand_list1;
       seq_ref1 <= cand_ref1;
       seq_mv <= cand_mv;
-      seq_width <= cand_width;
-      seq_height <= cand_height;
+      seq_limit_x <= {1'b0, cand_width} - 13'd1;
+      seq_limit_y <= {1'b0, cand_height} - 13'd1;
+      seq_bound_x <= {1'b0, cand_width} + 13'd3;
+      seq_bound_y <= {1'b0, cand_height} + 13'd3;
       seq_src_buf <= cand_src_buf;
     end
-    if (issue && !now_hyp) begin
+    if (issue && !hyp) begin
       saved_tag <= next_tag[0];
     end
   end
@@ -273,9 +245,9 @@ module sdu_patch_seq #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      ref_req_data <= {26'd0, next_tag[now_hyp], now_hyp, now_hyp ? now_list1 : now_list0,
-                       now_hyp ? now_ref1 : now_ref0, clip_y, clip_x};
-      request_slot <= now_slot;
+      ref_req_data <= {26'd0, next_tag[hyp], hyp, hyp ? seq_list1 : seq_list0,
+                       hyp ? seq_ref1 : seq_ref0, clip_y, clip_x};
+      request_slot <= seq_slot;
     end
   end
 
@@ -288,12 +260,12 @@ module sdu_patch_seq #(
   logic [TILE_BITS-1:0] tile_new;
   logic [TILE_BITS-1:0] tile_head;
 
-  assign tile_new = {now_slot, now_dual,
-                     vector_set[49:48], vector_set[33:32], vector_set[17:16], vector_set[1:0],
-                     now_dual ? saved_tag : next_tag[0], next_tag[1],
+  assign tile_new = {seq_slot, seq_dual,
+                     seq_vector[49:48], seq_vector[33:32], seq_vector[17:16], seq_vector[1:0],
+                     seq_dual ? saved_tag : next_tag[0], next_tag[1],
                      tile_first, tile_last,
-                     now_x[5:2] + {now_tile_x, 2'b00}, now_y[5:2] + {now_tile_y, 2'b00},
-                     now_src_buf};
+                     seq_x[5:2] + {tile_x, 2'b00}, seq_y[5:2] + {tile_y, 2'b00},
+                     seq_src_buf};
   assign tile_head = tile_entry[tile_read];
 
   always_ff @(posedge clk) begin
@@ -359,8 +331,8 @@ module sdu_patch_seq #(
     .data_clk(clk),
     .rst(rst),
     .cancel(cancel),
-    .push(issue && !now_hyp),
-    .push_slot(now_slot),
+    .push(issue && !hyp),
+    .push_slot(seq_slot),
     .count(channel_count[0]),
     .rsp_valid(ref_rsp0_valid),
     .rsp_ready(ref_rsp0_ready),
@@ -383,8 +355,8 @@ module sdu_patch_seq #(
     .data_clk(gclk_hyp1),
     .rst(rst),
     .cancel(cancel),
-    .push(issue && now_hyp),
-    .push_slot(now_slot),
+    .push(issue && hyp),
+    .push_slot(seq_slot),
     .count(channel_count[1]),
     .rsp_valid(ref_rsp1_valid),
     .rsp_ready(ref_rsp1_ready),

@@ -178,7 +178,7 @@ module sdu_satd #(
     fetch_x <= read_x;
   end
 
-  // RESIDUAL AND ROW TRANSFORM
+  // PREDICTION BLOCK
   // Pixel (i, j) of a block is at bits 8(4j + i) in both the source word and the block.
   logic [127:0]         block;
   logic                 residual_valid;
@@ -208,9 +208,15 @@ module sdu_satd #(
     block_q <= block;
   end
 
-  logic signed [8:0]  residual [4][4];
-  logic signed [10:0] row_coef [4][4];
-  logic signed [10:0] row_coef_q [4][4];
+  // RESIDUAL
+  // The source word comes from the store's register across the floorplan, so the
+  // difference is registered ahead of the row transform.
+  logic                 difference_valid;
+  logic [SLOT_BITS-1:0] difference_slot;
+  logic                 difference_first;
+  logic                 difference_last;
+  logic signed [8:0]    residual [4][4];
+  logic signed [8:0]    residual_q [4][4];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -218,11 +224,33 @@ module sdu_satd #(
         residual[j][i] = $signed({1'b0, src_rd_data[8*(4*j+i) +: 8]}) - $signed({1'b0, block_q[8*(4*j+i) +: 8]});
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      difference_valid <= 1'b0;
+    end else begin
+      difference_valid <= residual_valid && live[residual_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    difference_slot <= residual_slot;
+    difference_first <= residual_first;
+    difference_last <= residual_last;
+    residual_q <= residual;
+  end
+
+  // ROW TRANSFORM
+  logic signed [10:0] row_coef [4][4];
+  logic signed [10:0] row_coef_q [4][4];
+
+  always_comb begin
     for (int j = 0; j < 4; j++) begin
-      row_coef[j][0] = 11'(residual[j][0]) + 11'(residual[j][1]) + 11'(residual[j][2]) + 11'(residual[j][3]);
-      row_coef[j][1] = 11'(residual[j][0]) - 11'(residual[j][1]) + 11'(residual[j][2]) - 11'(residual[j][3]);
-      row_coef[j][2] = 11'(residual[j][0]) + 11'(residual[j][1]) - 11'(residual[j][2]) - 11'(residual[j][3]);
-      row_coef[j][3] = 11'(residual[j][0]) - 11'(residual[j][1]) - 11'(residual[j][2]) + 11'(residual[j][3]);
+      row_coef[j][0] = 11'(residual_q[j][0]) + 11'(residual_q[j][1]) + 11'(residual_q[j][2]) + 11'(residual_q[j][3]);
+      row_coef[j][1] = 11'(residual_q[j][0]) - 11'(residual_q[j][1]) + 11'(residual_q[j][2]) - 11'(residual_q[j][3]);
+      row_coef[j][2] = 11'(residual_q[j][0]) + 11'(residual_q[j][1]) - 11'(residual_q[j][2]) - 11'(residual_q[j][3]);
+      row_coef[j][3] = 11'(residual_q[j][0]) - 11'(residual_q[j][1]) - 11'(residual_q[j][2]) + 11'(residual_q[j][3]);
     end
   end
 
@@ -238,14 +266,14 @@ module sdu_satd #(
     if (rst) begin
       column_valid <= 1'b0;
     end else begin
-      column_valid <= residual_valid && live[residual_slot];
+      column_valid <= difference_valid && live[difference_slot];
     end
   end
 
   always_ff @(posedge clk) begin
-    column_slot <= residual_slot;
-    column_first <= residual_first;
-    column_last <= residual_last;
+    column_slot <= difference_slot;
+    column_first <= difference_first;
+    column_last <= difference_last;
     for (int j = 0; j < 4; j++) begin
       for (int i = 0; i < 4; i++) begin
         row_coef_q[j][i] <= row_coef[j][i];
@@ -253,12 +281,40 @@ module sdu_satd #(
     end
   end
 
+  // The column transform takes two butterfly stages: rows 0 and 1 and rows 2 and 3
+  // first, then the halves.
+  logic                 half_valid;
+  logic [SLOT_BITS-1:0] half_slot;
+  logic                 half_first;
+  logic                 half_last;
+  logic signed [11:0]   half_q [4][4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= column_valid && live[column_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_slot <= column_slot;
+    half_first <= column_first;
+    half_last <= column_last;
+    for (int i = 0; i < 4; i++) begin
+      half_q[0][i] <= 12'(row_coef_q[0][i]) + 12'(row_coef_q[1][i]);
+      half_q[1][i] <= 12'(row_coef_q[0][i]) - 12'(row_coef_q[1][i]);
+      half_q[2][i] <= 12'(row_coef_q[2][i]) + 12'(row_coef_q[3][i]);
+      half_q[3][i] <= 12'(row_coef_q[2][i]) - 12'(row_coef_q[3][i]);
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      coef[0][i] = 13'(row_coef_q[0][i]) + 13'(row_coef_q[1][i]) + 13'(row_coef_q[2][i]) + 13'(row_coef_q[3][i]);
-      coef[1][i] = 13'(row_coef_q[0][i]) - 13'(row_coef_q[1][i]) + 13'(row_coef_q[2][i]) - 13'(row_coef_q[3][i]);
-      coef[2][i] = 13'(row_coef_q[0][i]) + 13'(row_coef_q[1][i]) - 13'(row_coef_q[2][i]) - 13'(row_coef_q[3][i]);
-      coef[3][i] = 13'(row_coef_q[0][i]) - 13'(row_coef_q[1][i]) - 13'(row_coef_q[2][i]) + 13'(row_coef_q[3][i]);
+      coef[0][i] = 13'(half_q[0][i]) + 13'(half_q[2][i]);
+      coef[1][i] = 13'(half_q[1][i]) + 13'(half_q[3][i]);
+      coef[2][i] = 13'(half_q[0][i]) - 13'(half_q[2][i]);
+      coef[3][i] = 13'(half_q[1][i]) - 13'(half_q[3][i]);
     end
   end
 
@@ -274,14 +330,14 @@ module sdu_satd #(
     if (rst) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= column_valid && live[column_slot];
+      sum_valid <= half_valid && live[half_slot];
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_slot <= column_slot;
-    sum_first <= column_first;
-    sum_last <= column_last;
+    sum_slot <= half_slot;
+    sum_first <= half_first;
+    sum_last <= half_last;
     for (int j = 0; j < 4; j++) begin
       for (int i = 0; i < 4; i++) begin
         coef_q[j][i] <= coef[j][i];
@@ -289,12 +345,35 @@ module sdu_satd #(
     end
   end
 
+  // MAGNITUDE
+  logic                 magnitude_valid;
+  logic [SLOT_BITS-1:0] magnitude_slot;
+  logic                 magnitude_first;
+  logic                 magnitude_last;
+  logic [12:0]          magnitude_q [4][4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      magnitude_valid <= 1'b0;
+    end else begin
+      magnitude_valid <= sum_valid && live[sum_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    magnitude_slot <= sum_slot;
+    magnitude_first <= sum_first;
+    magnitude_last <= sum_last;
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        magnitude_q[j][i] <= 13'(coef_q[j][i] < 0 ? -coef_q[j][i] : coef_q[j][i]);
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      partial[j] = '0;
-      for (int i = 0; i < 4; i++) begin
-        partial[j] = partial[j] + 14'(coef_q[j][i] < 0 ? -coef_q[j][i] : coef_q[j][i]);
-      end
+      partial[j] = 14'(magnitude_q[j][0]) + 14'(magnitude_q[j][1]) + 14'(magnitude_q[j][2]) + 14'(magnitude_q[j][3]);
     end
   end
 
@@ -309,14 +388,14 @@ module sdu_satd #(
     if (rst) begin
       total_valid <= 1'b0;
     end else begin
-      total_valid <= sum_valid && live[sum_slot];
+      total_valid <= magnitude_valid && live[magnitude_slot];
     end
   end
 
   always_ff @(posedge clk) begin
-    total_slot <= sum_slot;
-    total_first <= sum_first;
-    total_last <= sum_last;
+    total_slot <= magnitude_slot;
+    total_first <= magnitude_first;
+    total_last <= magnitude_last;
     for (int j = 0; j < 4; j++) begin
       partial_q[j] <= partial[j];
     end

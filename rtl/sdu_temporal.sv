@@ -316,65 +316,78 @@ module sdu_temporal (
     end
   endfunction
 
-  // scale(): the magnitude of v * dd * inv(ds) rounded half up, with the sign
-  // of v. Adding 8191 plus one for a non-negative product gives that with an
-  // arithmetic shift, so sign and magnitude need not be split.
-  function automatic logic [15:0] round_scale(input logic signed [35:0] product);
-    round_scale = saturate(22'((product + 36'sd8191 + {35'd0, ~product[35]}) >>> 14));
-  endfunction
-
-  // Collocated rounding. F pictures take scale_skip(), the signed product
-  // plus 8192 shifted. B pictures take scale_biskip(), whose magnitude is
-  // (|v| * dd * inv(ds) + inv(ds) - 1) >> 14; for a negative product the
-  // same value comes from adding 16384 - inv(ds) before the shift.
-  function automatic logic [15:0] round_temporal(input logic signed [35:0] product,
-                                                 input logic [14:0] reciprocal,
-                                                 input logic picture_b);
-    logic [35:0] bias;
-    if (!picture_b) begin
-      bias = 36'd8192;
-    end else if (product[35]) begin
-      bias = 36'd16384 - {21'd0, reciprocal};
-    end else begin
-      bias = {21'd0, reciprocal} - 36'd1;
-    end
-    round_temporal = saturate(22'((product + bias) >>> 14));
-  endfunction
-
   // -(-32768) is clipped to 32767.
   function automatic logic [15:0] negate(input logic [15:0] v);
     negate = (v == 16'h8000) ? 16'h7fff : (~v + 16'd1);
   endfunction
 
-  function automatic logic signed [15:0] median3(input logic signed [15:0] a,
-                                                 input logic signed [15:0] b,
-                                                 input logic signed [15:0] c);
-    logic signed [15:0] low;
-    logic signed [15:0] high;
-    low = (a < b) ? a : b;
-    high = (a < b) ? b : a;
-    if (c < low) begin
-      median3 = low;
-    end else if (c > high) begin
-      median3 = high;
-    end else begin
-      median3 = c;
+  // a * b + addend modulo 2^36, left as a sum row and a carry row so that the
+  // carry-propagate add falls into the next stage. One row per bit of a, the
+  // sign row inverted with its +1 placed in the free bit 0 of row 1, reduced
+  // by 3:2 compressors.
+  function automatic logic [1:0][35:0] carry_save(input logic [15:0] a, input logic [21:0] b,
+                                                  input logic [35:0] addend);
+    logic [17*36-1:0] rows;
+    logic [17*36-1:0] next;
+    int count;
+    int kept;
+    rows = '0;
+    for (int i = 0; i < 15; i++) begin
+      rows[36 * i +: 36] = a[i] ? (36'(b) << i) : 36'd0;
     end
+    rows[36 * 15 +: 36] = a[15] ? ~(36'(b) << 15) : 36'd0;
+    rows[36] = a[15];
+    rows[36 * 16 +: 36] = addend;
+    count = 17;
+    for (int level = 0; level < 7; level++) begin
+      next = rows;
+      kept = 0;
+      for (int g = 0; g < 5; g++) begin
+        if (3 * g + 2 < count) begin
+          next[36 * kept +: 36] = rows[36 * (3 * g) +: 36] ^ rows[36 * (3 * g + 1) +: 36]
+                                ^ rows[36 * (3 * g + 2) +: 36];
+          next[36 * (kept + 1) +: 36] = ((rows[36 * (3 * g) +: 36] & rows[36 * (3 * g + 1) +: 36])
+                                       | (rows[36 * (3 * g) +: 36] & rows[36 * (3 * g + 2) +: 36])
+                                       | (rows[36 * (3 * g + 1) +: 36] & rows[36 * (3 * g + 2) +: 36])) << 1;
+          kept = kept + 2;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (3 * (count / 3) + r < count) begin
+          next[36 * kept +: 36] = rows[36 * (3 * (count / 3) + r) +: 36];
+          kept = kept + 1;
+        end
+      end
+      rows = next;
+      count = kept;
+    end
+    carry_save = {rows[36 +: 36], rows[0 +: 36]};
   endfunction
 
   // CONSTANT ENGINE
 
-  // For set s: inverse_col[s][r] = inv(col_dist[r]) and
+  // For set s: the rounding offsets of inv(col_dist[r]),
+  // col_factor[s][h][r] = dist[h] * inv(col_dist[r]) and
   // factor[s][h][r] = dist[h] * inv(dist[r]), one table lookup a cycle.
-  logic [14:0]                  inverse_col [2][4];
+  logic [14:0]                  round_up [2][4];       // inv(col_dist[r]) - 1
+  logic [14:0]                  round_down [2][4];     // 16384 - inv(col_dist[r])
+  logic [21:0]                  col_factor [2][2][4];
   logic [21:0]                  factor [2][2][4];
   logic                         load_busy;
   logic                         load_set_q;
   logic [2:0]                   load_step;
   logic                         lookup_valid;
+  logic                         lookup_set;
   logic [2:0]                   lookup_step;
   logic [14:0]                  lookup_inverse;
+  logic [1:0][7:0]              lookup_scale;          // dist[0] and dist[1]
   logic [7:0]                   lookup_distance;
+  logic                         product_valid;
+  logic                         product_set;
+  logic [2:0]                   product_step;
+  logic [14:0]                  product_inverse;
+  logic [1:0][35:0]             product_rows [2];
+  logic [1:0][21:0]             product;
 
   logic [3:0][7:0]              load_dist;
   logic [3:0][7:0]              load_col;
@@ -387,6 +400,7 @@ module sdu_temporal (
     if (rst) begin
       load_busy <= 1'b0;
       lookup_valid <= 1'b0;
+      product_valid <= 1'b0;
       const_ready <= 2'b00;
     end else begin
       if (load_start) begin
@@ -401,42 +415,131 @@ module sdu_temporal (
         end
       end
       lookup_valid <= load_busy && !load_start;
-      if (lookup_valid && lookup_step == 3'd7) begin
-        const_ready[load_set_q] <= 1'b1;
+      product_valid <= lookup_valid && !load_start;
+      if (product_valid && product_step == 3'd7) begin
+        const_ready[product_set] <= 1'b1;
       end
     end
   end
 
+  // The set travels with each step, because a new pull may start while the
+  // last steps of the previous one are still in the pipeline.
   always_ff @(posedge clk) begin
+    lookup_set <= load_set_q;
     lookup_step <= load_step;
     lookup_inverse <= inverse(lookup_distance);
-    if (lookup_valid && !lookup_step[2]) begin
-      inverse_col[load_set_q][lookup_step[1:0]] <= lookup_inverse;
+    lookup_scale <= load_dist[1:0];
+    product_set <= lookup_set;
+    product_step <= lookup_step;
+    product_inverse <= lookup_inverse;
+    for (int h = 0; h < 2; h++) begin
+      product_rows[h] <= carry_save({1'b0, lookup_inverse}, {14'd0, lookup_scale[h]}, 36'd0);
     end
-    if (lookup_valid && lookup_step[2]) begin
-      factor[load_set_q][0][lookup_step[1:0]] <= 22'(load_dist[0] * lookup_inverse);
-      factor[load_set_q][1][lookup_step[1:0]] <= 22'(load_dist[1] * lookup_inverse);
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      product[h] = 22'(product_rows[h][0] + product_rows[h][1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid && !product_step[2]) begin
+      round_up[product_set][product_step[1:0]] <= product_inverse - 15'd1;
+      round_down[product_set][product_step[1:0]] <= 15'd16384 - product_inverse;
+      col_factor[product_set][0][product_step[1:0]] <= product[0];
+      col_factor[product_set][1][product_step[1:0]] <= product[1];
+    end
+    if (product_valid && product_step[2]) begin
+      factor[product_set][0][product_step[1:0]] <= product[0];
+      factor[product_set][1][product_step[1:0]] <= product[1];
+    end
+  end
+
+  // CU CONSTANTS
+
+  // Copies of the CU's set, refreshed every cycle, so that no select on
+  // cu_set reaches an adder tree. The first use is two cycles after intake.
+  // The zero flags and e of each set lag its tables by a cycle. That is
+  // safe, because intake waits for const_ready, which rises with the last
+  // table write.
+  logic [3:0]                   set_col_nonzero [2][2];
+  logic [3:0]                   set_factor_nonzero [2];
+  logic [1:0]                   set_sym_nonzero;
+  logic [1:0][7:0]              set_excess;
+  logic                         cu_b_q;
+  logic [21:0]                  cu_col_factor [2][4];
+  logic [3:0]                   cu_col_nonzero [2];
+  logic [14:0]                  cu_round_up [4];       // inv(ds) - 1
+  logic [14:0]                  cu_round_down [4];     // 16384 - inv(ds)
+  logic [21:0]                  cu_factor [4];
+  logic [3:0]                   cu_factor_nonzero;
+  logic [21:0]                  cu_sym_factor;
+  logic                         cu_sym_nonzero;
+  logic [7:0]                   cu_excess;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int h = 0; h < 2; h++) begin
+          set_col_nonzero[s][h][r] <= (col_factor[s][h][r] != 22'd0);
+        end
+        set_factor_nonzero[s][r] <= (factor[s][0][r] != 22'd0);
+      end
+      set_sym_nonzero[s] <= (factor[s][1][0] != 22'd0);
+      set_excess[s] <= 8'(22'd16384 - factor[s][1][1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cu_b_q <= cu_b;
+    for (int r = 0; r < 4; r++) begin
+      for (int h = 0; h < 2; h++) begin
+        cu_col_factor[h][r] <= col_factor[cu_set][h][r];
+        cu_col_nonzero[h][r] <= set_col_nonzero[cu_set][h][r];
+      end
+      cu_round_up[r] <= round_up[cu_set][r];
+      cu_round_down[r] <= round_down[cu_set][r];
+      cu_factor[r] <= factor[cu_set][0][r];
+    end
+    cu_factor_nonzero <= set_factor_nonzero[cu_set];
+    cu_sym_factor <= factor[cu_set][1][0];
+    cu_sym_nonzero <= set_sym_nonzero[cu_set];
+    cu_excess <= set_excess[cu_set];
   end
 
   // COLLOCATED PATH
 
-  // stage 0: hypothesis choice and inv(ds)
+  // Offset added before the shift, with the product's sign known ahead.
+  function automatic logic [35:0] col_offset(input logic negative, input logic picture_b,
+                                             input logic [14:0] offset_up, input logic [14:0] offset_down);
+    if (!picture_b) begin
+      col_offset = 36'd8192;
+    end else if (negative) begin
+      col_offset = {21'd0, offset_down};
+    end else begin
+      col_offset = {21'd0, offset_up};
+    end
+  endfunction
+
+  // stage 0: hypothesis choice, factors and offsets
   logic                         col_hyp0;
   logic [1:0]                   col_ref;
-  logic [7:0]                   cu_dist0;        // dist[0] and dist[1] of the CU's set
-  logic [7:0]                   cu_dist1;
+  logic [13:0]                  col_vx;
+  logic [13:0]                  col_vy;
   logic                         c0_valid;
   logic [1:0]                   c0_quad;
   logic                         c0_intra;
-  logic signed [13:0]           c0_vx;
-  logic signed [13:0]           c0_vy;
-  logic [14:0]                  c0_inverse;
+  logic [13:0]                  c0_vx;
+  logic [13:0]                  c0_vy;
+  logic [1:0][21:0]             c0_factor;
+  logic [1:0][35:0]             c0_offset_x;
+  logic [1:0][35:0]             c0_offset_y;
 
   assign col_hyp0 = col_entry[56];
   assign col_ref = col_hyp0 ? col_entry[59:58] : col_entry[61:60];
-  assign cu_dist0 = cu_set ? set_dist[1][0] : set_dist[0][0];
-  assign cu_dist1 = cu_set ? set_dist[1][1] : set_dist[0][1];
+  assign col_vx = col_hyp0 ? col_entry[13:0] : col_entry[41:28];
+  assign col_vy = col_hyp0 ? col_entry[27:14] : col_entry[55:42];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -449,18 +552,23 @@ module sdu_temporal (
   always_ff @(posedge clk) begin
     c0_quad <= col_quad;
     c0_intra <= (col_entry[57:56] == 2'd0);
-    c0_vx <= col_hyp0 ? col_entry[13:0] : col_entry[41:28];
-    c0_vy <= col_hyp0 ? col_entry[27:14] : col_entry[55:42];
-    c0_inverse <= inverse_col[cu_set][col_ref];
+    c0_vx <= col_vx;
+    c0_vy <= col_vy;
+    for (int h = 0; h < 2; h++) begin
+      c0_factor[h] <= cu_col_factor[h][col_ref];
+      c0_offset_x[h] <= col_offset(col_vx[13] && cu_col_nonzero[h][col_ref], cu_b_q || h == 1,
+                                   cu_round_up[col_ref], cu_round_down[col_ref]);
+      c0_offset_y[h] <= col_offset(col_vy[13] && cu_col_nonzero[h][col_ref], cu_b_q || h == 1,
+                                   cu_round_up[col_ref], cu_round_down[col_ref]);
+    end
   end
 
-  // stage 1: v * inv(ds)
+  // stage 1: v * dd * inv(ds) + offset in carry-save form
   logic                         c1_valid;
   logic [1:0]                   c1_quad;
   logic                         c1_intra;
-  logic signed [28:0]           c1_px;
-  logic signed [28:0]           c1_py;
-  logic [14:0]                  c1_inverse;
+  logic [1:0][35:0]             c1_x [2];
+  logic [1:0][35:0]             c1_y [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -473,20 +581,18 @@ module sdu_temporal (
   always_ff @(posedge clk) begin
     c1_quad <= c0_quad;
     c1_intra <= c0_intra;
-    c1_inverse <= c0_inverse;
-    c1_px <= c0_vx * $signed({1'b0, c0_inverse});
-    c1_py <= c0_vy * $signed({1'b0, c0_inverse});
+    for (int h = 0; h < 2; h++) begin
+      c1_x[h] <= carry_save(16'($signed(c0_vx)), c0_factor[h], c0_offset_x[h]);
+      c1_y[h] <= carry_save(16'($signed(c0_vy)), c0_factor[h], c0_offset_y[h]);
+    end
   end
 
-  // stage 2: times dist[0] and dist[1]
+  // stage 2: add and shift
   logic                         c2_valid;
   logic [1:0]                   c2_quad;
   logic                         c2_intra;
-  logic signed [35:0]           c2_px0;
-  logic signed [35:0]           c2_py0;
-  logic signed [35:0]           c2_px1;
-  logic signed [35:0]           c2_py1;
-  logic [14:0]                  c2_inverse;
+  logic [1:0][21:0]             c2_qx;
+  logic [1:0][21:0]             c2_qy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -499,21 +605,29 @@ module sdu_temporal (
   always_ff @(posedge clk) begin
     c2_quad <= c1_quad;
     c2_intra <= c1_intra;
-    c2_inverse <= c1_inverse;
-    c2_px0 <= c1_px * $signed({1'b0, cu_dist0});
-    c2_py0 <= c1_py * $signed({1'b0, cu_dist0});
-    c2_px1 <= c1_px * $signed({1'b0, cu_dist1});
-    c2_py1 <= c1_py * $signed({1'b0, cu_dist1});
+    for (int h = 0; h < 2; h++) begin
+      c2_qx[h] <= 22'((c1_x[h][0] + c1_x[h][1]) >> 14);
+      c2_qy[h] <= 22'((c1_y[h][0] + c1_y[h][1]) >> 14);
+    end
   end
 
-  // stage 3: rounding and clipping, taken by the front end's candidate register
-  assign col_res_valid = c2_valid;
-  assign col_res_quad = c2_quad;
-  assign col_res_intra = c2_intra;
-  assign col_res_mv[15:0] = round_temporal(c2_px0, c2_inverse, cu_b);
-  assign col_res_mv[31:16] = round_temporal(c2_py0, c2_inverse, cu_b);
-  assign col_res_mv[47:32] = cu_b ? negate(round_temporal(c2_px1, c2_inverse, 1'b1)) : 16'd0;
-  assign col_res_mv[63:48] = cu_b ? negate(round_temporal(c2_py1, c2_inverse, 1'b1)) : 16'd0;
+  // stage 3: clipping and the hypothesis 1 sign, into the result register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_res_valid <= 1'b0;
+    end else begin
+      col_res_valid <= c2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    col_res_quad <= c2_quad;
+    col_res_intra <= c2_intra;
+    col_res_mv[15:0] <= saturate(c2_qx[0]);
+    col_res_mv[31:16] <= saturate(c2_qy[0]);
+    col_res_mv[47:32] <= cu_b_q ? negate(saturate(c2_qx[1])) : 16'd0;
+    col_res_mv[63:48] <= cu_b_q ? negate(saturate(c2_qy[1])) : 16'd0;
+  end
 
   // PREDICTOR PATH
 
@@ -521,7 +635,8 @@ module sdu_temporal (
   // Lane 1 serves hypothesis 1 of B pictures only, where each list has one
   // reference and the factor is d * inv(d) = 16384 - e with e = 16384 mod d
   // below 256. Its magnitude is then |v| - ((|v| * e + 8191) >> 14), which
-  // needs an 8-bit multiplier only and never clips.
+  // needs an 8-bit multiplier only and never clips. A missing hypothesis
+  // enters as a zero vector, which scales to zero in both lanes.
   function automatic logic [13:0] magnitude(input logic [13:0] v);
     magnitude = v[13] ? (~v + 14'd1) : v;
   endfunction
@@ -530,17 +645,23 @@ module sdu_temporal (
   logic                         n1_valid;
   logic                         n1_sym;
   logic [1:0]                   n1_index;
-  logic                         n1_has0;
-  logic                         n1_has1;
-  logic signed [13:0]           n1_vx0;
-  logic signed [13:0]           n1_vy0;
+  logic [13:0]                  n1_vx0;
+  logic [13:0]                  n1_vy0;
   logic [21:0]                  n1_factor0;
+  logic                         n1_negative_x0;
+  logic                         n1_negative_y0;
   logic [13:0]                  n1_ax1;
   logic [13:0]                  n1_ay1;
   logic                         n1_sx1;
   logic                         n1_sy1;
-  logic [7:0]                   n1_excess;
   logic                         c_present;       // C has motion, else D stands in
+  logic                         nbr_has0;
+  logic                         nbr_has1;
+  logic [1:0]                   nbr_ref;
+
+  assign nbr_has0 = nbr_entry[56];
+  assign nbr_has1 = cu_b_q && nbr_entry[57];
+  assign nbr_ref = cu_b_q ? 2'd0 : nbr_entry[59:58];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -554,41 +675,40 @@ module sdu_temporal (
 
   always_ff @(posedge clk) begin
     n1_index <= nbr_index;
-    n1_has0 <= nbr_entry[56];
-    n1_has1 <= cu_b && nbr_entry[57];
     if (sym_valid) begin
       n1_vx0 <= sym_x;
       n1_vy0 <= sym_y;
-      n1_factor0 <= factor[cu_set][1][0];
+      n1_factor0 <= cu_sym_factor;
+      n1_negative_x0 <= sym_x[13] && cu_sym_nonzero;
+      n1_negative_y0 <= sym_y[13] && cu_sym_nonzero;
     end else begin
-      n1_vx0 <= nbr_entry[13:0];
-      n1_vy0 <= nbr_entry[27:14];
-      n1_factor0 <= factor[cu_set][0][cu_b ? 2'd0 : nbr_entry[59:58]];
+      n1_vx0 <= nbr_has0 ? nbr_entry[13:0] : 14'd0;
+      n1_vy0 <= nbr_has0 ? nbr_entry[27:14] : 14'd0;
+      n1_factor0 <= cu_factor[nbr_ref];
+      n1_negative_x0 <= nbr_has0 && nbr_entry[13] && cu_factor_nonzero[nbr_ref];
+      n1_negative_y0 <= nbr_has0 && nbr_entry[27] && cu_factor_nonzero[nbr_ref];
     end
-    n1_ax1 <= magnitude(nbr_entry[41:28]);
-    n1_ay1 <= magnitude(nbr_entry[55:42]);
+    n1_ax1 <= nbr_has1 ? magnitude(nbr_entry[41:28]) : 14'd0;
+    n1_ay1 <= nbr_has1 ? magnitude(nbr_entry[55:42]) : 14'd0;
     n1_sx1 <= nbr_entry[41];
     n1_sy1 <= nbr_entry[55];
-    n1_excess <= 8'(22'd16384 - factor[cu_set][1][1]);
     if (nbr_valid && nbr_index == 2'd2) begin
       c_present <= (nbr_entry[57:56] != 2'd0);
     end
   end
 
-  // stage 2: one multiply per vector component
+  // stage 2: products in carry-save form, rounding offsets included
   logic                         n2_valid;
   logic                         n2_sym;
   logic [1:0]                   n2_index;
-  logic                         n2_has0;
-  logic                         n2_has1;
-  logic signed [35:0]           n2_px0;
-  logic signed [35:0]           n2_py0;
+  logic [1:0][35:0]             n2_x0;
+  logic [1:0][35:0]             n2_y0;
+  logic [1:0][35:0]             n2_x1;
+  logic [1:0][35:0]             n2_y1;
   logic [13:0]                  n2_ax1;
   logic [13:0]                  n2_ay1;
   logic                         n2_sx1;
   logic                         n2_sy1;
-  logic [21:0]                  n2_mx1;
-  logic [21:0]                  n2_my1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -602,27 +722,63 @@ module sdu_temporal (
 
   always_ff @(posedge clk) begin
     n2_index <= n1_index;
-    n2_has0 <= n1_has0;
-    n2_has1 <= n1_has1;
-    n2_px0 <= 36'(n1_vx0 * $signed({1'b0, n1_factor0}));
-    n2_py0 <= 36'(n1_vy0 * $signed({1'b0, n1_factor0}));
+    n2_x0 <= carry_save(16'($signed(n1_vx0)), n1_factor0, n1_negative_x0 ? 36'd8191 : 36'd8192);
+    n2_y0 <= carry_save(16'($signed(n1_vy0)), n1_factor0, n1_negative_y0 ? 36'd8191 : 36'd8192);
+    n2_x1 <= carry_save({2'b00, n1_ax1}, {14'd0, cu_excess}, 36'd8191);
+    n2_y1 <= carry_save({2'b00, n1_ay1}, {14'd0, cu_excess}, 36'd8191);
     n2_ax1 <= n1_ax1;
     n2_ay1 <= n1_ay1;
     n2_sx1 <= n1_sx1;
     n2_sy1 <= n1_sy1;
-    n2_mx1 <= 22'(n1_ax1 * n1_excess);
-    n2_my1 <= 22'(n1_ay1 * n1_excess);
   end
 
-  // stage 3: rounding into the neighbor slots
+  // stage 3: add and shift
+  logic                         n3_valid;
+  logic                         n3_sym;
+  logic [1:0]                   n3_index;
+  logic [21:0]                  n3_qx0;
+  logic [21:0]                  n3_qy0;
+  logic [7:0]                   n3_tx1;
+  logic [7:0]                   n3_ty1;
+  logic [13:0]                  n3_ax1;
+  logic [13:0]                  n3_ay1;
+  logic                         n3_sx1;
+  logic                         n3_sy1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      n3_valid <= 1'b0;
+      n3_sym <= 1'b0;
+    end else begin
+      n3_valid <= n2_valid;
+      n3_sym <= n2_sym;
+    end
+  end
+
+  // Lane 1's sum stays below 2^22, so its low 22 bits are enough.
+  always_ff @(posedge clk) begin
+    n3_index <= n2_index;
+    n3_qx0 <= 22'((n2_x0[0] + n2_x0[1]) >> 14);
+    n3_qy0 <= 22'((n2_y0[0] + n2_y0[1]) >> 14);
+    n3_tx1 <= 8'((22'(n2_x1[0]) + 22'(n2_x1[1])) >> 14);
+    n3_ty1 <= 8'((22'(n2_y1[0]) + 22'(n2_y1[1])) >> 14);
+    n3_ax1 <= n2_ax1;
+    n3_ay1 <= n2_ay1;
+    n3_sx1 <= n2_sx1;
+    n3_sy1 <= n2_sy1;
+  end
+
+  // stage 4: clipping into the neighbor slots
+  // The correction t is below the magnitude whenever the magnitude is
+  // nonzero, so the signed result is t - |v| or |v| - t in one subtraction.
   function automatic logic [15:0] near_identity(input logic [13:0] size, input logic negative,
-                                                input logic [21:0] product);
-    logic [13:0] result;
-    result = size - 14'((23'(product) + 23'd8191) >> 14);
-    near_identity = negative ? -{2'b00, result} : {2'b00, result};
+                                                input logic [7:0] correction);
+    near_identity = negative ? ({8'd0, correction} - {2'b00, size})
+                             : ({2'b00, size} - {8'd0, correction});
   endfunction
 
-  logic [63:0]                  scaled [4];
+  logic [63:0]                  scaled [2];      // A, B
+  logic [63:0]                  third;           // C, or D when C has no motion
   logic                         median_go;
 
   always_ff @(posedge clk) begin
@@ -630,36 +786,62 @@ module sdu_temporal (
       median_go <= 1'b0;
       sym_res_valid <= 1'b0;
     end else begin
-      median_go <= n2_valid && n2_index == 2'd3;
-      sym_res_valid <= n2_sym;
+      median_go <= n3_valid && n3_index == 2'd3;
+      sym_res_valid <= n3_sym;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (n2_valid) begin
-      scaled[n2_index] <= {n2_has1 ? near_identity(n2_ay1, n2_sy1, n2_my1) : 16'd0,
-                           n2_has1 ? near_identity(n2_ax1, n2_sx1, n2_mx1) : 16'd0,
-                           n2_has0 ? round_scale(n2_py0) : 16'd0,
-                           n2_has0 ? round_scale(n2_px0) : 16'd0};
+    if (n3_valid && !n3_index[1]) begin
+      scaled[n3_index[0]] <= {near_identity(n3_ay1, n3_sy1, n3_ty1),
+                           near_identity(n3_ax1, n3_sx1, n3_tx1),
+                           saturate(n3_qy0),
+                           saturate(n3_qx0)};
     end
-    if (n2_sym) begin
-      sym_res_mv[15:0] <= negate(round_scale(n2_px0));
-      sym_res_mv[31:16] <= negate(round_scale(n2_py0));
+    if (n3_valid && n3_index == (c_present ? 2'd2 : 2'd3)) begin
+      third <= {near_identity(n3_ay1, n3_sy1, n3_ty1),
+                near_identity(n3_ax1, n3_sx1, n3_tx1),
+                saturate(n3_qy0),
+                saturate(n3_qx0)};
+    end
+    if (n3_sym) begin
+      sym_res_mv[15:0] <= negate(saturate(n3_qx0));
+      sym_res_mv[31:16] <= negate(saturate(n3_qy0));
     end
   end
 
   // MEDIAN
 
-  // The median is left combinational for the front end's candidate register,
-  // and holds until the next CU's neighbors arrive.
-  logic [63:0]                  third;
+  // The median of A, B and the third is the third clamped to the range of A
+  // and B. The range is registered once B is scaled, ahead of D, so only the
+  // clamp is left combinational for the front end's candidate register. The
+  // result holds until the next CU's neighbors arrive.
+  logic signed [15:0]           pair_low [4];
+  logic signed [15:0]           pair_high [4];
 
-  assign third = c_present ? scaled[2] : scaled[3];
   assign med_valid = median_go;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if ($signed(scaled[0][16*k +: 16]) < $signed(scaled[1][16*k +: 16])) begin
+        pair_low[k] <= scaled[0][16*k +: 16];
+        pair_high[k] <= scaled[1][16*k +: 16];
+      end else begin
+        pair_low[k] <= scaled[1][16*k +: 16];
+        pair_high[k] <= scaled[0][16*k +: 16];
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      med_mv[16*k +: 16] = median3(scaled[0][16*k +: 16], scaled[1][16*k +: 16], third[16*k +: 16]);
+      if ($signed(third[16*k +: 16]) < pair_low[k]) begin
+        med_mv[16*k +: 16] = pair_low[k];
+      end else if ($signed(third[16*k +: 16]) > pair_high[k]) begin
+        med_mv[16*k +: 16] = pair_high[k];
+      end else begin
+        med_mv[16*k +: 16] = third[16*k +: 16];
+      end
     end
   end
 

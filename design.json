@@ -42,7 +42,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=cancel", "+test=dr1_quadrants", "+test=dr2_neighbors", "+test=dr3_intra_col", "+test=dr5_cancel_owed", "+test=reset_core", "+test=reset_ring", "+test=random1 +seed=1", "+test=random2 +seed=2", "+test=random1 +seed=7"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=cancel", "+test=dr1_quadrants", "+test=dr2_neighbors", "+test=dr3_intra_col", "+test=dr5_cancel_owed", "+test=reset_core", "+test=reset_ring", "+test=random1 +seed=1", "+test=random2 +seed=2", "+test=windows"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sdu_model.py",

@@ -312,6 +312,8 @@ cycle  collocated path, 16x16 CU                  median-predictor path, one wri
 
 A 32x32 or 64x64 CU reads four entries in cycles 1 to 4, and its last pair is ready in cycle 10. Its candidate 0 goes on the candidate bus in cycle 11 and its first request in cycle 14, on the collocated path as well. That meets the bound with no cycle to spare. The bench reports the largest figure over the ``latency`` case's uncontended CUs, which include both paths and all three sizes.
 
+The table is the plan for the first netlist, which measured 11 cycles on the collocated path and 12 on the predictor path (commit f208095). Pipelining both ends for 841.7 ps after the first placement (commit a1b6d16) took one more cycle on each end. The bench then measures 13 cycles on the collocated path and 14 on the predictor path with a write-back pending, which meets the bound with nothing to spare, so no later change may add a cycle ahead of the first request. The current cycle table stands at the top of ``sdu_front.sv``.
+
 Outline at 53%
 ~~~~~~~~~~~~~~
 

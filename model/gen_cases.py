@@ -9,9 +9,9 @@ import time
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sdu_model import (Case, Candidate, Descriptor, Motion, Settings, WriteBack, INTRA, ZERO,  # noqa: E402
-                       neighbor_positions, predict_tile, run, sendable_before, settings_ring_words,
-                       tiles, write_case, FILES)
+from sdu_model import (Case, Candidate, Descriptor, Motion, Settings, WriteBack, COST_MAX, INTRA, ZERO,  # noqa: E402
+                       neighbor_positions, pack_entry, predict_tile, run, sendable_before, settings_ring_words,
+                       tiles, unpack_entry, write_case, FILES)
 from avs2 import scale, scale_skip, scale_biskip  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -688,6 +688,153 @@ def dr5_cancel_owed():
     return case, results, decisions
 
 
+def f_motion(rng, dir1):
+    """F-picture entry with dir 1, or with any other dir (intra included)."""
+    if dir1:
+        return single(random_vector(rng), int(rng.integers(0, 4)))
+    motion = random_motion(rng, 0, intra=0.3)
+    while motion.dir == 1:
+        motion = random_motion(rng, 0, intra=0.3)
+    return motion
+
+
+def second_single_kind(result):
+    """'two' when D is the second and last dir-1 neighbor, 'three' when two or more come before it."""
+    found = [n for n in 'FGCABD' if result.neighbors[n].dir == 1]
+    if 'D' not in found or len(found) < 2:
+        return None
+    return 'two' if len(found) == 2 else 'three'
+
+
+def windows():
+    b = Builder(128, 1152, 1010)
+    b.picture(tag=0xB0, bframe=0, lam=6, dist=(1, 2, 3, 4), col=(2, 1, 3, 4))
+    per_row = 2
+    rows = 18
+    ctus = per_row * rows
+
+    # Every CTU starts with a 16x16 CU, so each window starts with one whose intake releases
+    # the window before it. CUs of the left column sit at the CTU's top-right corner, so that
+    # C reads the bottom row of the CTU closed just before, while its carry runs.
+    def cu_of(raster):
+        row, column = divmod(raster, per_row)
+        return (64, 64 * row) if column else (48, 64 * row)
+
+    def bare(raster):
+        return raster % per_row and (raster // per_row) % 2
+
+    def reads(raster):
+        x, y = cu_of(raster)
+        names = {}
+        for name, (px, py) in neighbor_positions(x, y, 16).items():
+            inside = 0 <= px < b.width and 0 <= py < b.height
+            own = px >= (x & ~63) and py >= (y & ~63)
+            if inside and not own:
+                names[name] = (px >> 3, py >> 3)
+        return names
+
+    # Neighbor entries are chosen per reading CU: SINGLE_2ND's search reaches D with one
+    # dir-1 entry ahead of it, or with two or more. The right column is planned first
+    # because its D is the left column's G.
+    chosen = {}
+    order = [r for r in range(ctus) if r % per_row] + [r for r in range(ctus) if not r % per_row]
+    for n, raster in enumerate(order):
+        names = reads(raster)
+        kind = ('two', 'three', None)[n % 3] if 'D' in names else None
+        lower = [names[k] for k in 'FGCAB' if k in names]
+        if kind and chosen.get(names['D'], single(ZERO)).dir != 1:
+            kind = None
+        if kind:
+            chosen.setdefault(names['D'], f_motion(b.rng, 1))
+            ones = sum(1 for p in lower if p in chosen and chosen[p].dir == 1)
+            free = [p for p in lower if p not in chosen]
+            want = 1 if kind == 'two' else max(2, ones)
+            for p in free:
+                chosen[p] = f_motion(b.rng, ones < want)
+                ones += chosen[p].dir == 1
+        for p in names.values():
+            if p not in chosen:
+                chosen[p] = f_motion(b.rng, b.rng.random() < 0.4)
+
+    # Each CTU also has a 32x32 CU that reads no neighbor. It gives the next CTU's source
+    # time to arrive, so that the next CU is taken in before the close and reads during
+    # the carry.
+    for raster in range(ctus):
+        x, y = cu_of(raster)
+        b.cu(x, y, 16, et_off=int(raster % 5 == 0))
+        cx, cy = x & ~63, y & ~63
+        b.cu(cx + 32 * (raster % per_row), cy + 32, 32, et_off=1)
+        own = sorted(p for p in chosen if (p[0] << 3) & ~63 == cx and (p[1] << 3) & ~63 == cy)
+
+        # Right-column CTUs of odd rows leave their intra entries unwritten, so that a read
+        # during the carry also meets a bottom-row position that was never written.
+        if bare(raster):
+            own = [p for p in own if chosen[p].dir != 0]
+            b.write(cx + 24, cy + 24, 8, 8, f_motion(b.rng, 1), close=int(not own))
+        else:
+            b.write(cx, cy, 64, 64, f_motion(b.rng, b.rng.random() < 0.3), close=int(not own))
+        for n, (x8, y8) in enumerate(own):
+            b.write(x8 << 3, y8 << 3, 8, 8, chosen[(x8, y8)], close=int(n == len(own) - 1))
+
+    # A B picture whose lambda saturates the start cost of candidates 1 to 4, with a noisy
+    # CTU whose candidate 0 saturates while it accumulates. Its collocated vectors are the
+    # extremes, scaled by up to 8 so that both clips and the negation of -32768 are taken.
+    b.picture(tag=0xB1, bframe=1, lam=1000000, dist=(5, 8, 1, 4), col=(1, 2, 4, 3))
+    b.quadrant_cols(0, 0, 64, [both((-8192, 8191), (40, -24)), single((8191, -8192)),
+                               single((-3000, 2500), 1), Motion((17, 5), (-8192, 8191), 2, 0, 0)])
+    noisy = b.cu(0, 0, 64)
+    b.cu(0, 0, 32, et_off=1)
+    b.write(0, 0, 64, 64, random_motion(b.rng, 1), close=1)
+    b.cu(64, 0, 16)
+    b.write(64, 0, 64, 64, random_motion(b.rng, 1), close=1)
+
+    def choose(r):
+        if r.settings.bframe:
+            return 0
+        return 4 if second_single_kind(r) else random_choice(b.rng, r, per_tile=0.0, keep=0.1)
+
+    case = b.case()
+    results, _, problems = run(case, candidates_only=True)
+    require(not problems, 'stimulus problems: %s' % problems[:5])
+    background(b, case)
+    for r in results:
+        choice = choose(r)
+        if choice is not None:
+            paint(b, case, r, choice)
+    finish_source(b, case)
+    case.source[b.cu_ctu[noisy]] = b.rng.integers(0, 256, (64, 64)).astype(np.uint8)
+    results, decisions, problems = run(case)
+    require(not problems, 'stimulus problems: %s' % problems[:5])
+
+    starts = [r for r in results if r.desc.win_first and not r.settings.bframe]
+    require(len(starts) >= 3 and all(r.desc.pixels == 16 for r in starts), 'window starts')
+    seen = {'two': 0, 'three': 0}
+    for r in results:
+        kind = second_single_kind(r)
+        if kind is None or r.winner != 4:
+            continue
+        found = [r.neighbors[n] for n in 'FGCABD' if r.neighbors[n].dir == 1]
+        # the winner must change if the search stops short of D or merges D into the second
+        merged = unpack_entry(pack_entry(found[1]) | pack_entry(found[-1])) if kind == 'three' else None
+        vectors = {found[0].mv0, found[1].mv0, ZERO} | ({merged.mv0} if merged else set())
+        if len(vectors) == (4 if merged else 3):
+            seen[kind] += 1
+    require(min(seen.values()) >= 4, 'SINGLE_2ND winners reaching D: %s' % seen)
+    carried = sum(1 for r in results if not r.settings.bframe and r.desc.x == 48 and r.desc.y > 0
+                  and r.neighbors['C'].dir != 0)
+    require(carried >= 8, 'reads of the closed CTU during its carry: %d' % carried)
+    unwritten = sum(1 for r in results if not r.settings.bframe and r.desc.x == 48 and r.desc.y > 0
+                    and bare(2 * (r.desc.y // 64) - 1) and r.neighbors['C'].dir == 0)
+    require(unwritten >= 2, 'reads of an unwritten position during the carry: %d' % unwritten)
+    clipped = {v for r in results if r.settings.bframe and r.winner == 0
+               for pair in r.candidates[0].vectors for mv in pair for v in mv}
+    require({-32768, 32767} <= clipped, 'temporal vectors that reach the clip: %s' % sorted(clipped))
+    saturated = [r for r in results if r.cost == COST_MAX]
+    require(len(saturated) >= 2 and any(r.cost < COST_MAX for r in results if r.settings.bframe),
+            'saturated winners')
+    return case, results, decisions
+
+
 def random_case(seed, width, height, ctus, pictures, share=0.35, et_off=0.3):
     b = Builder(width, height, seed)
     b.col_large = 0.03
@@ -778,6 +925,7 @@ CASE_BUILDERS = {
     'dr5_cancel_owed': dr5_cancel_owed,
     'random1': random1,
     'random2': random2,
+    'windows': windows,
 }
 
 

@@ -43,3 +43,10 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the pins, each through its own two-flop synchronizer"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "sdu_patch_seq"
+text = ["cur_buf0 <= early_found ? early_buf0 : found_buf0;", "cur_buf1 <= early_found ? early_buf1 : found_buf1;"]
+reason = "a tile moves on only after early row 6 or 7 has been read, and the first such read sets early_found, so the else arm is never taken"

@@ -193,6 +193,12 @@ module teesta_sdu_tb;
         rsp_gap_pct = 5;
       end
     endcase
+
+    // overrides for exploring one run by hand
+    void'($value$plusargs("gap_pct=%d", gap_pct));
+    void'($value$plusargs("sink_stall_pct=%d", sink_stall_pct));
+    void'($value$plusargs("req_stall_pct=%d", req_stall_pct));
+    void'($value$plusargs("rsp_gap_pct=%d", rsp_gap_pct));
   endtask
 
   // REFERENCE CACHE
@@ -311,6 +317,7 @@ module teesta_sdu_tb;
   localparam int LOG_CUS = 1024;
   logic [28:0] request_log [2][LOG_CUS * 80];
   int          chan1_cu;
+  int          winner_requests_checked = 0;
   int          chan1_cand;
   int          chan1_tile;
 
@@ -413,6 +420,7 @@ module teesta_sdu_tb;
         expected[27:26] = hyp == 0 ? header[33:32] : header[35:34];
         expected[28] = pic_is_b[cu] && (hyp == 1 || index == 2);
         got = request_log[hyp][cu * 80 + index * 16 + tile];
+        winner_requests_checked = winner_requests_checked + 1;
         if (got != expected) begin
           bench_fail(cycle, $sformatf("CU %0d winner %0d tile %0d hypothesis %0d: expected request origin (%0d, %0d) list %0d index %0d, got (%0d, %0d) list %0d index %0d",
                                       cu, index, tile, hyp, $signed(expected[12:0]), $signed(expected[25:13]), expected[28], expected[27:26],
@@ -1179,10 +1187,16 @@ module teesta_sdu_tb;
     return intra == 0 ? "collocated" : (intra == quads ? "predictor" : "mixed");
   endfunction
 
+  // The ring node keeps both sets through a core reset, so they are read back while it lasts.
   task automatic core_reset(int hold_cycles);
     @(posedge clk);
     #0.2;
     rst_n = 0;
+    for (int a = 0; a < 24; a++) begin
+      if (a[3] == 0 && node_known[a]) begin
+        ring_read(6'(a));
+      end
+    end
     repeat (hold_cycles) @(posedge clk);
     #0.2;
     rst_n = 1;
@@ -1259,6 +1273,7 @@ module teesta_sdu_tb;
 
   task automatic run_reset_ring();
     int headers_at_reset;
+    int waited;
     logic [7:0] applied;
 
     desc_limit = picture_two;
@@ -1313,9 +1328,20 @@ module teesta_sdu_tb;
     $display("ring reset checked at cycle %0d: two words lost, two applied, register 32 holds tag %0d", cycle, applied);
 
     // the core goes on with the sets it holds while the node's are invalid
+    waited = 0;
     while (dec_headers == headers_at_reset && cu_done < picture_two) begin
       @(posedge clk);
+      waited = waited + 1;
+      if (waited > 8000) begin
+        bench_fail(cycle, $sformatf("no decision in %0d cycles after the ring reset while the node holds no valid set; the core has not kept its sets (%s)",
+                                    waited, status()));
+      end
     end
+    // the first picture runs out while the second one's pull finds no valid set
+    while (cu_done < picture_two) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
     $display("core delivered %0d decisions after the ring reset, before the settings were written again",
              dec_headers - headers_at_reset);
     ring_program();
@@ -1333,6 +1359,9 @@ module teesta_sdu_tb;
     end
     if (pairs_missed > 0) begin
       $display("NOTE %0d held write-backs did not go in their descriptor's cycle", pairs_missed);
+    end
+    if (all_et_off) begin
+      $display("winners: %0d requests checked for origin, list and index", winner_requests_checked);
     end
     if (!all_et_off) begin
       $display("cancels: %0d of %0d patch requests not issued because candidates were cancelled",

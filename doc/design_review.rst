@@ -88,9 +88,9 @@ The last column names what covers each fix, not whether it passes, which is reco
      - Clock gates stopped the clock that synchronous reset needs. An idle hypothesis 1 path kept its ready high through reset, and stale lane valid bits survived power-up.
      - high
      - The synchronized core reset is ORed into the enable of every functional clock gate.
-     - ``+test=reset_core``, and the four-state reset simulation in a later stage
+     - ``+test=reset_core`` (no ready or valid in reset). The power-up half was run by hand on the bench binary of commit a1b6d16 with random register starts (``+verilator+rand+reset+2``, seeds 1 to 6, runs ``reset_core`` and ``cancel``): all twelve pass. Gate-level runs from random starts and the four-state reset simulation come in a later stage.
    * - S-4
      - When a picture's settings were written after the core's pull, the node answered with no valid set, the core never asked again, and the unit hung.
      - high
      - The pull carries the wanted tag, and the core repeats it until the node answers with a valid set of that tag.
-     - ``+test=reset_ring``, ``+test=random1`` (settings written late), to be confirmed against the testbench's runs. Not covered yet: both runs write every picture's settings before the descriptors that need them (``random1`` before its first descriptor, ``reset_ring`` before it releases the second picture), so no pull meets a missing set.
+     - ``+test=reset_ring``: after the ring reset the node holds no valid set, the second picture's first descriptor is released and its pull finds no match, and the settings are written again only after 300 more cycles. The run passes, so the repeated pull picks them up.

@@ -50,3 +50,66 @@ reason = "asynchronous resets at the pins, each through its own two-flop synchro
 module = "sdu_patch_seq"
 text = ["cur_buf0 <= early_found ? early_buf0 : found_buf0;", "cur_buf1 <= early_found ? early_buf1 : found_buf1;"]
 reason = "a tile moves on only after early row 6 or 7 has been read, and the first such read sets early_found, so the else arm is never taken"
+
+# FAULTS
+# Each own check is seen to fail once on a damaged copy of the placed design
+# or the flow settings.
+
+[[fault]]
+patch = "tests/faults/cancel_ungated_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "edited_case"
+build = "sed -i '1s/^./f/' tests/cases/cancel/dec.hex"
+command = "make model-check"
+says = "differs: cancel/dec.hex"
+
+[[fault]]
+name = "thin_floorplan"
+build = "openroad -python -exit scripts/damage_layout.py build/teesta_sdu/results/2_floorplan.odb thin-utilization"
+command = "openroad -python -exit scripts/check_utilization.py build/teesta_sdu/results/2_floorplan.odb"
+says = "is not within 1.0 of 53.0%"
+needs = ["build/teesta_sdu/results/2_floorplan.odb"]
+
+[[fault]]
+name = "slvt_heavy"
+build = "openroad -python -exit scripts/damage_layout.py build/teesta_sdu/results/3_place.odb slvt-heavy"
+command = "openroad -python -exit scripts/check_vt.py build/teesta_sdu/results/3_place.odb"
+says = "is above 28.0%"
+needs = ["build/teesta_sdu/results/3_place.odb"]
+
+[[fault]]
+name = "pin_off_edge"
+build = "openroad -python -exit scripts/damage_layout.py build/teesta_sdu/results/3_place.odb pin-off-edge"
+command = "openroad -python -exit scripts/check_pins.py build/teesta_sdu/results/3_place.odb"
+says = "ref_rsp0_data[0] is on the south edge"
+needs = ["build/teesta_sdu/results/3_place.odb"]
+
+[[fault]]
+name = "turned_macro"
+build = "openroad -python -exit scripts/damage_layout.py build/teesta_sdu/results/3_place.odb turned-macro"
+command = "openroad -python -exit scripts/check_macros.py build/teesta_sdu/results/3_place.odb"
+says = "u_patch_buf01 is turned to R90"
+needs = ["build/teesta_sdu/results/3_place.odb"]
+
+[[fault]]
+name = "cell_in_keepout"
+build = "openroad -python -exit scripts/damage_layout.py build/teesta_sdu/results/3_place.odb cell-in-keepout"
+command = "openroad -python -exit scripts/check_macros.py build/teesta_sdu/results/3_place.odb"
+says = "keep-out of u_patch_buf10"
+needs = ["build/teesta_sdu/results/3_place.odb"]
+
+[[fault]]
+name = "broken_chain"
+build = "openroad -python -exit scripts/damage_layout.py build/teesta_sdu/results/3_place.odb broken-chain"
+command = "openroad -python -exit scripts/check_scan.py build/teesta_sdu/results/3_place.odb"
+says = "the chain splits or stops"
+needs = ["build/teesta_sdu/results/3_place.odb"]
+
+[[fault]]
+patch = "tests/faults/signals_on_m8.patch"
+name = "signals_on_m8"
+command = "openroad -python -exit scripts/check_layers.py flow/config.mk build/teesta_sdu/results/3_place.odb"
+says = "routing layers: 1 failure(s)"
+needs = ["build/teesta_sdu/results/3_place.odb"]

@@ -4,28 +4,29 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 ![placed teesta-sdu](doc/figures/place.png)
 
-Placed database of run P1 (RTL of commit f208095), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
+Placed database of run P2 (RTL of commit a1b6d16), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**. The RTL, its testbench and the flow through placement exist; timing at placement misses the clock, and clock-tree synthesis, routing and the whole sign-off run have not been done.
+The block is **not signed off**. The RTL, its testbench and the flow through placement exist, and setup timing is met at placement with ideal clocks (run P2). Clock-tree synthesis, routing and the whole sign-off run have not been done.
 
 ## Targets and results
 
 | target | limit | measured | run / commit |
 |---|---|---|---|
-| worst CTU, 4K60 | at most 9,700 cycles (5% margin: 9,215) | 7,689 cycles | bench `+test=workload`, f208095 |
-| temporal latency, uncontended | at most 14 cycles | 12 cycles (predictor path, write-back pending); 11 collocated | bench `+test=latency`, f208095 |
-| cancel reaches the patch-buffer read enables | the cycle after | holds in every run (assertion `sdu_cancel_check`) | bench, f208095 |
-| core clock | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | WNS −302.8 ps, TNS −158,696 ps at placement (not met) | P1 |
-| cost loop (accumulate, saturate, compare) | one cycle | +227.9 ps slack at placement | P1 |
-| cancel mask to patch-buffer chip enables | one cycle | +68.4 ps slack at placement | P1 |
-| hold at FF | 8 ps uncertainty | −3.4 ps at placement, ideal clocks (no tree yet) | P1 |
-| utilization of the L-shaped core | 53% at the start | 53.3% at the floorplan, 54.4% placed | P1 |
-| outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 417.96 x 208.98 um, notch 139.32 x 104.49 um | P1 |
-| SLVT share | at most 28% of cells | 13.7% (27,737 of 201,841) | P1 |
-| pin edges | reference channels on the notch, streams west, rest south | 324 notch horizontal, 258 notch vertical, 196 west, 285 south | P1 |
-| routing layers | signals M1 to M7, M8 and M9 for power | settings M2 to M7 for signals; supply straps to M9 | P1 |
-| macro area | the ten SRAM macros at full size | 11,842 um2 | P1 |
-| placed cells | about 50,000 (estimate) | 201,841 standard cells (241,828 after synthesis) | P1 |
+| worst CTU, 4K60 | at most 9,700 cycles (5% margin: 9,215) | 7,781 cycles | bench `+test=workload`, a1b6d16 |
+| temporal latency, uncontended | at most 14 cycles | 14 cycles (predictor path, write-back pending); 13 collocated | bench `+test=latency`, a1b6d16 |
+| cancel reaches the patch-buffer read enables | the cycle after | holds in every run (assertion `sdu_cancel_check`) | bench, a1b6d16 |
+| core clock | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | WNS +24.9 ps, TNS 0 at placement, ideal clocks (P1: −302.8 ps) | P2 |
+| cost loop (accumulate, saturate, compare) | one cycle | +310.5 ps slack at placement | P2 |
+| cancel mask to patch-buffer chip enables | one cycle | +125.5 ps slack at placement, before the SRAM clock advance | P2 |
+| hold at FF | 8 ps uncertainty | −2.1 ps at placement, ideal clocks (no tree yet) | P2 |
+| utilization of the L-shaped core | 53% at the start | 53.0% at the floorplan, 52.7% placed | P2 |
+| outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 421.20 x 210.60 um, notch 140.40 x 105.30 um | P2 |
+| SLVT share | at most 28% of cells | 15.1% (25,974 of 172,109) | P2 |
+| pin edges | reference channels on the notch, streams west, rest south | 324 notch horizontal, 258 notch vertical, 196 west, 285 south | P2 |
+| routing layers | signals M1 to M7, M8 and M9 for power | settings M2 to M7 for signals; supply straps to M9 | P2 |
+| macro area | the ten SRAM macros at full size | 11,842 um2 | P2 |
+| placed cells | about 50,000 (estimate) | 172,109 standard cells (176,141 after synthesis; P1: 241,828) | P2 |
+| scan | core and ring chains apart, none ending on a synchronizer | 8 chains, 29,286 scan flops, check passes | P2 |
 | static IR drop | within 2.5% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -38,15 +39,17 @@ Closed (landed and passing):
 - the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`);
 - the full RTL at 16 lanes with all ten macros, and the self-checking testbench with twelve runs, all passing under `signoff run --only lock,design,bench`;
 - mutants: the draw passes its bars (`--only mutants`), with the survivors listed below;
-- constraints for `func` and `shift`, the flow through placement on a designed L-shaped floorplan, scan stitching, and the project's own floorplan and scan checks.
+- constraints for `func` and `shift`, the flow through placement on a designed L-shaped floorplan, scan stitching, and the project's own floorplan and scan checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`, eight of nine caught in P2 and the ninth replaced, see `runs/p2_pipelined_placement.rst`);
+- setup timing at placement: WNS +24.9 ps, TNS 0 (run P2).
 
 Open:
-- timing at placement misses by 302.8 ps, in the front end's candidate register and temporal multiplies (−303 and −291 ps), the neighbor store (−118), the interpolator (−117), the patch sequencer (−92) and the cost unit's non-loop paths (−66); the RTL is being pipelined further, and the target of the trial netlist (WNS no worse than −42 ps at placement) is not reached;
-- the design synthesizes to about 240,000 cells, almost five times the requirements' estimate of 50,000 and above the size check's ceiling of 150,000 (1.5 times the locked 100,000); the interpolator's 46 filter instances are about 103,000 of them; the documents' cell budget is corrected to the measured figure, and the size check stays open;
+- setup timing is met at placement with ideal clocks only (P2); the clock tree with the SRAM clock advance, hold repair at FF and routing come next;
+- the design synthesizes to 176,141 cells, three and a half times the requirements' estimate of 50,000 and above the size check's ceiling of 150,000 (1.5 times the locked 100,000); the documents' cell budget is corrected to the measured figure, and the size check stays open (`signoff/pending`);
+- the temporal latency is exactly at its bound of 14 cycles, so no later change may add a cycle ahead of the first request;
 - the interpolator is laid out for `LANES` = 16 only, so the workload cannot be measured at 12 lanes (the plan's arithmetic rules 12 out at 8,400 tile cycles);
-- coverage is at 85.4% of lines and 72.9% of branches against 90%, mostly the 255-entry reciprocal table;
-- the scan check finds two synchronizer first stages that feed a scan input in the first placement, and is being fixed in the stitching script;
-- clock-tree synthesis, routing, GDS, the whole sign-off run, IR drop, DRC and LVS.
+- coverage is at 87.5% of lines and 74.8% of branches against 90% (commit 82a26c4), almost all of the miss being the 255-entry reciprocal table, whose entries the cases reach only for the few distances they use;
+- the stores' immediate assertions fire before reset has acted when the bench starts from random register values with some seeds; they judge nothing after reset, and gate-level runs carry no assertions;
+- clock-tree synthesis, routing, GDS, the whole sign-off run, power, IR drop, DRC and LVS.
 
 Mutant survivors of the last draw (each gets a better test, or a written reason where no input that the interface allows can reach it) are listed in `tb/README.rst`.
 

@@ -62,7 +62,8 @@ lappend chains [strip_order $ring]
 # else, so the second stage follows it on the chain, and no chain ends on it.
 proc data_follower {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
-  foreach net $nets {
+  for {set index 0} {$index < [llength $nets] && $index < 4} {incr index} {
+    set net [lindex $nets $index]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
@@ -70,7 +71,7 @@ proc data_follower {inst} {
       if {$pin eq "D" && [string match SDF* [[$load getMaster] getName]]} {
         return $load
       }
-      if {[regexp {^(INV|BUF|HB)} [[$load getMaster] getName]] && [llength $nets] < 4} {
+      if {[regexp {^(INV|BUF|HB)} [[$load getMaster] getName]] && [$iterm isInputSignal]} {
         foreach output [$load getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]

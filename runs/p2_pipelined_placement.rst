@@ -1,7 +1,7 @@
 P2: placement after pipelining
 ==============================
 
-The second run through placement, on the RTL of commit a1b6d16, with the flow scripts of commit 1e96644. It checks the pipelining that P1 asked for.
+The second run through placement, on the RTL of commit a1b6d16, with the flow scripts of commit 1e96644 and the scan stitching of the commit after 7e0d4e9 (it was changed while the run went on, before the run sourced it). It checks the pipelining that P1 asked for.
 
 Changes since P1
 ----------------

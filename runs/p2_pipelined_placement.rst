@@ -46,6 +46,8 @@ The cell count fell by a quarter, mostly in the lanes, which no longer use the g
 Fault runs
 ----------
 
-``signoff run --only faults`` on this placement: eight of nine faults were caught. The ninth, a patch that let the buffer reader's main read ignore the cancel, was not, because the cancel also frees the current tile at once, so the extra read lasts one cycle and stays within the rule. The patch was replaced by one that makes the whole reader ignore the cancel, which ``sdu_cancel_check`` catches in four runs.
+``signoff run --only faults`` on this placement: eight of nine faults were caught. The ninth, a patch that let the buffer reader's main read ignore the cancel, was not, because the cancel also frees the current tile at once, so the extra read lasts one cycle and stays within the rule. The patch was replaced by one that makes the whole reader ignore the cancel, which ``sdu_cancel_check`` catches in four runs. A second ``--only faults`` run with it caught all nine::
+
+    PASS  faults       9 of 9 items passed, 191 s
 
 Not run: clock-tree synthesis, routing, hold repair, IR drop, DRC and LVS.

@@ -39,7 +39,7 @@ Closed (landed and passing):
 - the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`);
 - the full RTL at 16 lanes with all ten macros, and the self-checking testbench with twelve runs, all passing under `signoff run --only lock,design,bench`;
 - mutants: the draw passes its bars (`--only mutants`), with the survivors listed below;
-- constraints for `func` and `shift`, the flow through placement on a designed L-shaped floorplan, scan stitching, and the project's own floorplan and scan checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`, eight of nine caught in P2 and the ninth replaced, see `runs/p2_pipelined_placement.rst`);
+- constraints for `func` and `shift`, the flow through placement on a designed L-shaped floorplan, scan stitching, and the project's own floorplan and scan checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`, all nine caught on the P2 placement, see `runs/p2_pipelined_placement.rst`);
 - setup timing at placement: WNS +24.9 ps, TNS 0 (run P2).
 
 Open:

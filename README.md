@@ -59,7 +59,7 @@ The project needs the `signoff` command installed on the machine (the project's 
 
     make test
 
-is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model, runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,mutants`, runs the flow through placement, the project's floorplan and scan checks, and `signoff run --early` on the placed database. It takes about an hour on eight cores, most of it in synthesis, floorplan repair and global placement of about 200,000 cells.
+is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model, runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,mutants`, runs the flow through placement, the project's floorplan and scan checks, and `signoff run --early` on the placed database. A run from a clean clone took 67 minutes on eight cores, far over the 20 minutes we aim at: synthesis (15 minutes) and timing-driven global placement (21 minutes) of about 176,000 cells take most of it, and the mutants 7 minutes. Shortening it is open.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
 

@@ -348,9 +348,9 @@ cost, decision, CU sequencer                                                    
 intake, collocated and neighbor control, ring, crossings                           2,500
 hold buffers (SRAM inputs about 1,700, scan shift about 3,000), clock tree, repair 6,500
 total (estimate)                                                                   56,000
-cells after the first synthesis, ``LANES`` = 16                                    241,828 (run P1)
+cells after the first synthesis, ``LANES`` = 16                                    193,495 (run P1)
 cells after pipelining, ``LANES`` = 16                                             176,141 (run P2)
 ``LANES`` chosen                                                                   16
 ================================================================================== =====================================
 
-The requirements' 50,000 cells is an estimate. The first synthesis (run P1) gave 241,828 cells at 16 lanes, and placement 201,841 standard cells. After the pipelining of run P2, which rebuilt the lanes, synthesis gives 176,141 cells and placement 172,109, with 29,286 flip-flops, so the planned size is corrected to about 176,000 cells here. In P2 the interpolator is 92,345 cells against 26,000 in the estimate, and most flip-flops are the row windows of the lanes, the pipeline registers, the CTU motion registers and the candidate slots. The design is neither padded nor cut. The measured worst CTU at 16 lanes is 7,781 cycles (commit a1b6d16). 12 lanes are ruled out by the arithmetic above, and 16 is the smallest accepted value that meets the rule, so ``LANES`` stays at 16. The interpolator is laid out for 16 lanes only, so no 12-lane build exists to measure.
+The requirements' 50,000 cells is an estimate. The first synthesis (run P1) gave 193,495 cells at 16 lanes, and placement 201,841 standard cells. After the pipelining of run P2, which rebuilt the lanes, synthesis gives 176,141 cells and placement 172,109, with 29,286 flip-flops, so the planned size is corrected to about 176,000 cells here. In P2 the interpolator is 92,345 cells against 26,000 in the estimate, and most flip-flops are the row windows of the lanes, the pipeline registers, the CTU motion registers and the candidate slots. The design is neither padded nor cut. The measured worst CTU at 16 lanes is 7,781 cycles (commit a1b6d16). 12 lanes are ruled out by the arithmetic above, and 16 is the smallest accepted value that meets the rule, so ``LANES`` stays at 16. The interpolator is laid out for 16 lanes only, so no 12-lane build exists to measure.

@@ -6,22 +6,24 @@ The first run of the full design through placement, on the RTL of commit f208095
 Synthesis
 ---------
 
-Yosys with ``read_slang``, hierarchical, mapped by ABC to LVT and SLVT at SS. It gave 241,828 cells, about five times the requirements' estimate of 50,000. The floorplan stage removed the logic that reaches no port or macro and left 193,457 instances.
+Yosys with ``read_slang``, hierarchical, mapped by ABC to LVT and SLVT at SS. It gave 193,495 cells, almost four times the requirements' estimate of 50,000. After the floorplan stage had removed the logic that reaches no port or macro, swapped in the scan flops and added taps and ties, the database held these cells by unit:
 
 ================================ ========
 unit                             cells
 ================================ ========
-``u_back.u_interp``              138,710
-``u_front.u_nbr_store``          27,200
-``u_front.u_temporal``           23,634
-``u_back.u_patch_seq``           12,737
-``u_back.u_satd``                12,623
-``u_back.u_decision``            12,000
-``u_back.u_cost``                2,033
-rest                             12,891
+``u_back/u_interp``              104,468
+``u_front/u_temporal``           22,188
+``u_front/u_nbr_store``          18,976
+``u_back/u_patch_seq``           13,634
+``u_back/u_satd``                12,372
+``u_back/u_decision``            6,957
+``u_back/u_cost``                2,176
+top level (taps, ties, ports)    8,360
+rest                             13,056
+total                            202,187
 ================================ ========
 
-The 46 filter instances of the interpolator are about 103,000 cells, and the design has 23,984 flip-flops. A second synthesis with ``ABC_AREA = 1`` gave 253,906 cells, so the area script was not taken.
+The design has 23,976 flip-flops. A second synthesis of the same RTL with ``ABC_AREA = 1`` gave 253,906 cells, so the area script was not taken.
 
 Floorplan and placement
 -----------------------

@@ -22,7 +22,7 @@ Results
 ================================== ================= =================
 figure                             P1                P2
 ================================== ================= =================
-cells after synthesis              241,828           176,141
+cells after synthesis              193,495           176,141
 placed standard cells              201,841           172,109
 flip-flops (scan)                  23,976            29,286
 die (um)                           417.96 x 208.98   421.20 x 210.60

@@ -2,7 +2,7 @@ include = "signoff/teesta_sdu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/teesta_sdu/results/1_synth.v"
+synth = "build/teesta_sdu/results/1_2_yosys.v"
 odb = "build/teesta_sdu/results/6_final.odb"
 gds = "build/teesta_sdu/results/6_final.gds"
 

@@ -25,7 +25,7 @@ The block is **not signed off**. The RTL, its testbench and the flow through pla
 | pin edges | reference channels on the notch, streams west, rest south | 324 notch horizontal, 258 notch vertical, 196 west, 285 south | P2 |
 | routing layers | signals M1 to M7, M8 and M9 for power | settings M2 to M7 for signals; supply straps to M9 | P2 |
 | macro area | the ten SRAM macros at full size | 11,842 um2 | P2 |
-| placed cells | about 50,000 (estimate) | 172,109 standard cells (176,141 after synthesis; P1: 241,828) | P2 |
+| placed cells | about 50,000 (estimate) | 172,109 standard cells (176,141 after synthesis; P1: 193,495) | P2 |
 | scan | core and ring chains apart, none ending on a synchronizer | 8 chains, 29,286 scan flops, check passes | P2 |
 | static IR drop | within 2.5% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |

@@ -29,8 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
 
-.PHONY: all synth floorplan place check-floorplan check-flow timing-place ci-flow early clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final check-final check-floorplan check-flow timing-place ci-flow early clean-flow FORCE
+all: final check-final
 
 # STAGE STAMPS
 # A stamp holds the hash of a stage's input files and of the flow settings
@@ -50,6 +50,13 @@ FLOORPLAN_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES POST_FLOORPLAN_TCL \
 	MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
 PLACE_SETTINGS = CORNERS PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER DONT_USE_CELLS
+CTS_SETTINGS = CORNERS LAYER_PARASITICS_FILE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
+	CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN DONT_USE_CELLS
+GRT_SETTINGS = CORNERS LAYER_PARASITICS_FILE FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
+	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+	GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT DONT_USE_CELLS
+ROUTE_SETTINGS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+FINAL_SETTINGS = LAYER_PARASITICS_FILE GDS_ALLOW_EMPTY GDS_FILES PRE_FINAL_REPORT_TCL
 
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,synth,$(SYNTH_SETTINGS),$(RTL))
@@ -64,6 +71,19 @@ $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb $(PLAN)/floorplan.mk FORCE
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(PLACE_SETTINGS),$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
 		flow/scan_stitch.tcl flow/place_supplies.tcl)
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,cts,$(CTS_SETTINGS),$(RESULTS)/3_place.odb constraints/func.sdc \
+		flow/cts_pre.tcl flow/cts_post.tcl flow/set_rc.tcl)
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,grt,$(GRT_SETTINGS),$(RESULTS)/4_cts.odb constraints/func.sdc flow/set_rc.tcl)
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,route,$(ROUTE_SETTINGS),$(RESULTS)/5_1_grt.odb)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc flow/set_rc.tcl)
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -95,6 +115,44 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
 
+# After the tree, each stage reads the committed SDC with the tree marked as
+# built, so that clocks are propagated and port budgets count from the mean
+# register clock arrival (see the note on write_sdc above).
+define tree_sdc
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/func.sdc > $(RESULTS)/$(1)
+endef
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	cp constraints/func.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	$(call tree_sdc,4_cts.sdc)
+
+# ROUTING
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(call tree_sdc,4_cts.sdc)
+	$(ORFS) do-5_1_grt
+	$(call tree_sdc,5_1_grt.sdc)
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route
+	$(call tree_sdc,5_route.sdc)
+
+# FILL, FINAL REPORT AND GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha
+	$(call tree_sdc,5_route.sdc)
+	$(ORFS) do-finish
+	$(call tree_sdc,6_final.sdc)
+	$(ORFS) do-gds
+
 # PROJECT CHECKS
 # Floorplan and scan targets, read from the placed database and the settings.
 CHECK = $(OPENROAD) -python -exit
@@ -106,6 +164,18 @@ check-floorplan:
 	$(CHECK) scripts/check_macros.py $(RESULTS)/3_place.odb || status=1; \
 	$(CHECK) scripts/check_layers.py flow/config.mk $(RESULTS)/3_place.odb || status=1; \
 	$(CHECK) scripts/check_scan.py $(RESULTS)/3_place.odb || status=1; \
+	exit $$status
+
+# The same targets on the routed database.
+FINAL := $(RESULTS)/6_final.odb
+check-final:
+	@status=0; \
+	$(CHECK) scripts/check_utilization.py $(RESULTS)/2_floorplan.odb $(FINAL) || status=1; \
+	$(CHECK) scripts/check_vt.py $(FINAL) || status=1; \
+	$(CHECK) scripts/check_pins.py $(FINAL) || status=1; \
+	$(CHECK) scripts/check_macros.py $(FINAL) || status=1; \
+	$(CHECK) scripts/check_layers.py flow/config.mk $(FINAL) || status=1; \
+	$(CHECK) scripts/check_scan.py $(FINAL) || status=1; \
 	exit $$status
 
 # Unconstrained endpoints, names that match nothing, illegal macros and

@@ -60,3 +60,19 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_supplies.tcl
 # The SRAM clock pins are taken off the macro tree and tapped ahead of the
 # register tree, sized at FF (about 40 ps there, 70 ps at SS), so that the
 # 50 ps SRAM hold is met without a hold buffer on each of the 1,638 inputs.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SDU_FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# REPAIR MARGINS (ps)
+# Hold is repaired at both corners with 5 ps beyond the SDC's 8 ps of hold
+# uncertainty. Setup is repaired to zero.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# GDS
+# The fakeram macros have abstract views only.
+export GDS_ALLOW_EMPTY = fakeram.*

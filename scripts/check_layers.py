@@ -61,4 +61,28 @@ for net in ("VDD", "VSS"):
         if not straps.get((net, layer)):
             fail(f"{net} has no straps on {layer}")
 print("supply shapes: " + ", ".join(f"{net} {layer} {count}" for (net, layer), count in sorted(straps.items())))
+# SIGNAL WIRES
+import odb
+used = {}
+decoder = odb.dbWireDecoder()
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    decoder.begin(net.getWire())
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            layer = decoder.getLayer().getName()
+            if layer not in used:
+                used[layer] = net.getName()
+for layer, net in sorted(used.items()):
+    if layer not in SIGNAL_LAYERS:
+        fail(f"signal net {net} is routed on {layer}")
+if used:
+    print("signal wiring on " + ", ".join(sorted(used)))
+else:
+    print("no signal wiring yet")
 finish("routing layers")

@@ -1,10 +1,15 @@
 include = "signoff/teesta_sdu.limits.toml"
 design = "design.json"
 
+# A run on another build or stage: -D results=FOLDER -D stage=NAME
+[vars]
+results = "build/teesta_sdu/results"
+stage = "6_final"
+
 [files]
-synth = "build/teesta_sdu/results/1_2_yosys.v"
-odb = "build/teesta_sdu/results/6_final.odb"
-gds = "build/teesta_sdu/results/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/$stage.gds"
 
 # MODES
 
@@ -43,6 +48,29 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the pins, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.pull_req", "u_settings.applied_valid", "u_ring_node.pull_ack"]
+reason = "settings pull handshake levels, each through a two-flop sdu_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.pull_tag"]
+to = ["u_ring_node.request_tag_q"]
+reason = "held while the request is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.applied_tag"]
+to = ["u_ring_node.applied_tag_q"]
+reason = "changes only as the request falls and is taken while the synchronized request is low; a core reset that clears it can leave one sample unsettled, which the next ring_clk edge replaces"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.pull_answer", "u_ring_node.pull_match"]
+to = ["u_settings.answer_q", "u_settings.answer_match_q"]
+reason = "held while the acknowledge is high and taken on the synchronized acknowledge"
 
 # COVERAGE
 

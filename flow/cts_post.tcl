@@ -1,0 +1,241 @@
+# AFTER THE TREE: SRAM CLOCK TAPS, PORT BUDGETS, REPAIR
+#
+# The SDC is sourced again with ::clock_tree_built set, so that clocks are
+# propagated and every port budget counts from the registers' mean clock
+# arrival.
+#
+# The ten SRAM clock pins, taken off by flow/cts_pre.tcl, are then tapped
+# off the free-running register tree, ahead of the registers. Each macro
+# gets a short chain of its own: a BUFx4, or for the two macros behind the
+# hypothesis 1 clock gate a copy of that gate with the same enables, and
+# BUFx4 delay buffers after it. Tap and chain length are chosen so that the
+# macro's clock arrives 40 to 55 ps ahead of the registers' mean arrival at
+# the fast corner, the advance of the plan's section on the SRAM clock
+# advance. Setup and hold are then repaired at both corners.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The tree as built, for a restart of this script.
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+if {![info exists ::sram_clock_pins]} {
+  set list_file [open $::env(RESULTS_DIR)/4_0_sram_clocks.txt]
+  set ::sram_clock_pins [split [string trim [read $list_file]] "\n"]
+  close $list_file
+}
+
+set ::clock_tree_built 1
+if {![info exists ::env(SDU_FUNC_SDC)]} { error "cts_post: SDU_FUNC_SDC is not set" }
+source $::env(SDU_FUNC_SDC)
+estimate_parasitics -placement
+
+proc sdu_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "cts_post: no cell $name" }
+  return $master
+}
+
+# Arrivals are read from the search, which a new parasitics estimate clears,
+# so each read asks for the worst slack first to bring it up to date.
+proc sdu_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} { error "cts_post: no pin $pin_name" }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $corner]} { error "cts_post: no clk arrival at $pin_name ($corner)" }
+  return [dict get $times clk $corner]
+}
+
+proc sdu_pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} { error "cts_post: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return [list $x $y]
+}
+
+# FREE-RUNNING TREE
+# Tree buffers reached from the clk pin through buffers only, so that no
+# tap is behind a clock gate. Port and delay buffers near the root are no
+# taps, since they are far from every macro.
+set ::taps {}
+sta::worst_slack_cmd max
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm Y]
+    if {[$out getNet] eq "NULL"} continue
+    lappend pending [$out getNet]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/Y] vertices] 0] rise]
+    if {![dict exists $times clk fast]} {
+      puts "cts_post: [$inst getName] on the clk net carries no clock, skipped"
+      continue
+    }
+    lassign [sdu_pin_xy $out] x y
+    lappend ::taps [list [$inst getName] [$out getNet] $x $y [dict get $times clk fast]]
+  }
+}
+puts "cts_post: [llength $::taps] tree buffers on the free-running clk tree"
+
+lassign [::clock_arrival::measure clk] - - means
+set ::mean_fast [dict get $means fast]
+set ::advance_min 40e-12
+set ::advance_max 55e-12
+set ::per_buffer 16e-12
+
+# CHAINS
+set ::chain_buffer [sdu_master BUFx4_ASAP7_75t_L]
+set ::chains {}
+foreach entry $::sram_clock_pins {
+  lassign $entry name old_net
+  set gate NULL
+  if {$old_net ne "clk"} {
+    set net [$block findNet $old_net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts_post: $name was clocked by $old_net, which no clock gate drives"
+    }
+  }
+  dict set ::chains $name [dict create gate $gate tap {} extra 0 made {}]
+}
+
+# A chain starts at its tap with the gate copy or a buffer, and is buffered
+# every 45 um on its way to the macro, since an unbuffered clock wire of a
+# few hundred um on M5 costs more than 100 ps. Extra buffers at the macro
+# set the delay.
+proc sdu_build_chain {name tap extra} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chain [dict get $::chains $name]
+  foreach inst_name [dict get $chain made] { odb::dbInst_destroy [$block findInst $inst_name] }
+  foreach inst_name [dict get $chain made] {
+    set net [$block findNet $inst_name]
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  set macro [$block findInst $name]
+  set clk_pin [$macro findITerm clk]
+  lassign [sdu_pin_xy $clk_pin] x y
+  set x [expr {$x + round(([$macro getOrient] eq "MY" ? 2.0 : -4.0) * $dbu)}]
+  lassign $tap tap_name from tx ty
+  set span [expr {abs($x - $tx) + abs($y - $ty)}]
+  set hops [expr {max(1, int(ceil($span / (45.0 * $dbu))))}]
+  set places {}
+  for {set k 0} {$k < $hops} {incr k} {
+    set along [expr {$span * $k / $hops}]
+    set run_x [expr {min($along, abs($x - $tx))}]
+    set run_y [expr {$along - $run_x}]
+    lappend places [list [expr {$tx + ($x >= $tx ? $run_x : -$run_x)}] [expr {$ty + ($y >= $ty ? $run_y : -$run_y)}]]
+  }
+  for {set k 0} {$k < $extra} {incr k} {
+    lappend places [list $x [expr {$y + round(0.27 * ($k + 1) * $dbu)}]]
+  }
+  set ::taps_used [lsearch -all -inline -not -exact $::taps_used [lindex [dict get $chain tap] 0]]
+  lappend ::taps_used $tap_name
+  set made {}
+  set gate [dict get $chain gate]
+  set i 0
+  foreach place $places {
+    set inst_name "sram_clk_${name}_$i"
+    if {$i == 0 && $gate ne "NULL"} {
+      set inst [odb::dbInst_create $block [$gate getMaster] $inst_name]
+      foreach pin_name {ENA SE} { [$inst findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet] }
+      set in_pin CLK
+      set out_pin GCLK
+    } else {
+      set inst [odb::dbInst_create $block $::chain_buffer $inst_name]
+      set in_pin A
+      set out_pin Y
+    }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $inst_name]
+    $net setSigType CLOCK
+    [$inst findITerm $in_pin] connect $from
+    [$inst findITerm $out_pin] connect $net
+    set from $net
+    lappend made $inst_name
+    incr i
+  }
+  $clk_pin connect $from
+  dict set ::chains $name [dict create gate $gate tap $tap extra $extra made $made]
+}
+
+# The tap whose estimated chain ends latest before the macro's due time.
+proc sdu_pick_tap {name due} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [sdu_pin_xy [[$block findInst $name] findITerm clk]] x y
+  set best {}
+  foreach tap $::taps {
+    lassign $tap tap_name - tx ty arrival
+    if {$tap_name in $::taps_used} continue
+    set hops [expr {max(1, int(ceil((abs($x - $tx) + abs($y - $ty)) / (45.0 * $dbu))))}]
+    set end [expr {$arrival + ($hops + 1) * $::per_buffer}]
+    if {$end > $due} continue
+    if {![llength $best] || $end > [lindex $best 0]} { set best [list $end $tap] }
+  }
+  if {![llength $best]} { error "cts_post: no free-running tap for $name ends before [expr {$due * 1e12}] ps" }
+  return [lindex $best 1]
+}
+
+set ::taps_used {}
+set due [expr {$::mean_fast - 0.5 * ($::advance_min + $::advance_max)}]
+dict for {name chain} $::chains {
+  sdu_build_chain $name [sdu_pick_tap $name $due] 0
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {name chain} $::chains {
+    set extra [dict get $chain extra]
+    set tap [dict get $chain tap]
+    set advance [expr {$::mean_fast - [sdu_arrival $name/clk fast]}]
+    puts [format "cts_post: round %d %s tap %s chain %d advance %.1f ps (fast)" \
+      $round $name [lindex $tap 0] [llength [dict get $chain made]] [expr {$advance * 1e12}]]
+    if {$advance > $::advance_max} {
+      set add [expr {max(1, int(($advance - 0.5 * ($::advance_min + $::advance_max)) / $::per_buffer))}]
+      sdu_build_chain $name $tap [expr {$extra + $add}]
+      set changed 1
+    } elseif {$advance < $::advance_min} {
+      set due [expr {[sdu_arrival $name/clk fast] - ($::advance_min - $advance) - 5e-12}]
+      sdu_build_chain $name [sdu_pick_tap $name [expr {$due - $extra * $::per_buffer}]] $extra
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] - - means
+puts [format "cts_post: mean register clock arrival %.1f ps (slow) %.1f ps (fast)" \
+  [expr {[dict get $means slow] * 1e12}] [expr {[dict get $means fast] * 1e12}]]
+dict for {name chain} $::chains {
+  set fast [expr {([dict get $means fast] - [sdu_arrival $name/clk fast]) * 1e12}]
+  set slow [expr {([dict get $means slow] - [sdu_arrival $name/clk slow]) * 1e12}]
+  puts [format "cts_post: SRAM %s tap %s chain %d advance %.1f ps (fast) %.1f ps (slow)" \
+    $name [lindex [dict get $chain tap] 0] [llength [dict get $chain made]] $fast $slow]
+}
+
+puts "cts_post: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+puts "cts_post: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1

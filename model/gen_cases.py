@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import filecmp
+import functools
 import os
 import sys
 import tempfile
@@ -12,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sdu_model import (Case, Candidate, Descriptor, Motion, Settings, WriteBack, COST_MAX, INTRA, ZERO,  # noqa: E402
                        neighbor_positions, pack_entry, predict_tile, run, sendable_before, settings_ring_words,
                        tiles, unpack_entry, write_case, FILES)
-from avs2 import scale, scale_skip, scale_biskip  # noqa: E402
+from avs2 import clip_vector, distance, inv, scale, scale_skip, scale_biskip  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -915,6 +916,123 @@ def random2():
         dict(tag=0xA1, bframe=0, lam=0, dist=(2, 4, 1, 3), col=(1, 3, 0, 2))], share=0.3, et_off=0.2)
 
 
+# DISTANCE SWEEP
+
+def scaled_with(v, dd, inverse, skip):
+    """scale_skip (skip) or scale, with the inverse of the source distance given."""
+    product = distance(dd) * inverse
+    if skip:
+        return clip_vector((v * product + 8192) >> 14)
+    magnitude = (abs(v) * product + 8192) >> 14
+    return clip_vector(-magnitude if v < 0 else magnitude)
+
+
+def shown_steps(v, dd, ds, skip):
+    """Errors of one step in inv(ds), down or up, that change the scaled component."""
+    exact = scaled_with(v, dd, inv(ds), skip)
+    require(exact == (scale_skip if skip else scale)(v, dd, ds), 'sweep rounding differs from avs2')
+    return {step for step in (-1, 1) if scaled_with(v, dd, inv(ds) + step, skip) != exact}
+
+
+def wide_vector(rng):
+    """Components of log-uniform size up to the 14-bit limit, so that short vectors serve the
+    long distances and only the short distances need vectors that leave the picture."""
+    sizes = np.exp(rng.uniform(np.log(4), np.log(8191), 2))
+    signs = rng.choice([-1, 1], 2)
+    return tuple(int(s * min(8191, round(v))) for s, v in zip(signs, sizes))
+
+
+def checked_single(rng, dd, ds, ref):
+    for _ in range(10000):
+        mv = wide_vector(rng)
+        if shown_steps(mv[0], dd, ds, True) | shown_steps(mv[1], dd, ds, True) == {-1, 1}:
+            return single(mv, ref)
+    raise CaseError('no collocated vector shows inv(%d) against dist %d' % (ds, dd))
+
+
+def median_inputs(rng, settings, ref_x, ref_y):
+    """Three dir-1 entries whose scaled median takes x from the first, of index ref_x, and y from
+    the second, of index ref_y, each strictly between the other two."""
+    d0 = settings.dist[0]
+    for _ in range(10000):
+        refs = (ref_x, ref_y, int(rng.integers(0, 4)))
+        vectors = [wide_vector(rng) for _ in refs]
+        xs, ys = zip(*[tuple(scale(v, d0, settings.dist[r]) for v in mv) for mv, r in zip(vectors, refs)])
+        if not (min(xs[1], xs[2]) < xs[0] < max(xs[1], xs[2]) and min(ys[0], ys[2]) < ys[1] < max(ys[0], ys[2])):
+            continue
+        if (shown_steps(vectors[0][0], d0, settings.dist[ref_x], False) == {-1, 1}
+                and shown_steps(vectors[1][1], d0, settings.dist[ref_y], False) == {-1, 1}):
+            return [single(mv, r) for mv, r in zip(vectors, refs)]
+    raise CaseError('no median inputs show dist %d and %d' % (settings.dist[ref_x], settings.dist[ref_y]))
+
+
+def sweep_picture(b, tag, values):
+    """One-CTU F picture whose dist and col registers take eight given distances.
+
+    dist[0] takes the largest, because every scaling multiplies by it, and with a factor
+    of 1 no 14-bit vector would show an error of one in the inverse of 1.
+    """
+    b.picture(tag=tag, bframe=0, lam=24, dist=(values[7],) + values[0:3], col=values[3:7])
+    s = b.s
+
+    def other():
+        return random_motion(b.rng, 0, intra=0.0)
+
+    # temporal quadrants through col distances 0 to 3
+    b.quadrant_cols(0, 0, 32, [checked_single(b.rng, s.dist[0], s.col[r], r) for r in range(4)])
+    b.cu(0, 0, 32)
+    b.write(0, 0, 32, 32, other())
+
+    # Median predictors through distances 0 and 1, then 2 and 3. The second CU reads
+    # D in place of C, which lies right of the CTU.
+    plans = [((16, 32), [(8, 32), (16, 24), (32, 24)], (0, 1)),
+             ((48, 32), [(40, 32), (48, 24), (40, 24)], (2, 3))]
+    for n, ((x, y), places, refs) in enumerate(plans):
+        inputs = median_inputs(b.rng, s, *refs)
+        for p, k in enumerate(b.rng.permutation(3)):
+            b.write(places[p][0], places[p][1], 8, 8, inputs[k])
+        b.col(x >> 4, y >> 4, INTRA)
+        b.cu(x, y, 16)
+        b.write(x, y, 16, 16, other(), close=int(n == len(plans) - 1))
+
+
+def distances(first):
+    values = tuple(range(first, first + 16))
+    b = Builder(64, 64, 1200 + first)
+    for p in range(2):
+        sweep_picture(b, 0xC0 + first // 8 + p, values[8 * p:8 * p + 8])
+    case, results, decisions = build(b, lambda r: 0)
+    require(all(r.winner == 0 for r in results), 'sweep winners %s' % [r.winner for r in results])
+
+    # An inverse one step low or one step high must change a winning vector, for every register.
+    checked = set()
+    for r in results:
+        s = r.settings
+        picture = s.tag - (0xC0 + first // 8)
+        if r.desc.pixels == 32:
+            for e, (mv0, _) in zip(r.col_entries, r.candidates[0].vectors):
+                require(e.dir == 1 and mv0 == tuple(scale_skip(v, s.dist[0], s.col[e.ref0]) for v in e.mv0),
+                        'sweep quadrant vector')
+                if set().union(*(shown_steps(v, s.dist[0], s.col[e.ref0], True) for v in e.mv0)) == {-1, 1}:
+                    checked.add((picture, 'col', e.ref0))
+            continue
+        third = r.neighbors['C'] if r.neighbors['C'].dir else r.neighbors['D']
+        inputs = (r.neighbors['A'], r.neighbors['B'], third)
+        require(all(n.dir == 1 for n in inputs) and r.col_entries == [INTRA], 'sweep median inputs')
+        median = r.candidates[0].vectors[0][0]
+        for axis in (0, 1):
+            scaled = [scale(n.mv0[axis], s.dist[0], s.dist[n.ref0]) for n in inputs]
+            for k, n in enumerate(inputs):
+                others = scaled[:k] + scaled[k + 1:]
+                if min(others) < scaled[k] < max(others):
+                    require(scaled[k] == median[axis], 'sweep median')
+                    if shown_steps(n.mv0[axis], s.dist[0], s.dist[n.ref0], False) == {-1, 1}:
+                        checked.add((picture, 'dist', n.ref0))
+    wanted = {(p, kind, r) for p in range(2) for kind in ('dist', 'col') for r in range(4)}
+    require(checked == wanted, 'sweep registers left unchecked: %s' % sorted(wanted - checked))
+    return case, results, decisions
+
+
 CASE_BUILDERS = {
     'workload': workload,
     'latency': latency,
@@ -927,6 +1045,8 @@ CASE_BUILDERS = {
     'random2': random2,
     'windows': windows,
 }
+for first in range(0, 256, 16):
+    CASE_BUILDERS['distances_%d_%d' % (first, first + 15)] = functools.partial(distances, first)
 
 
 def generate(folder, only=None, quiet=False):

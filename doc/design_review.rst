@@ -18,17 +18,17 @@ The last column names what covers each fix, not whether it passes, which is reco
      - A 32x32 CU at (32, 0) with quadrant entries (+12, 0), (-40, 8), (0, 0) and an intra block fetched all four tiles with (+12, 0), because one collocated entry was read per CU. Three tiles came from wrong patches in 5 of the 21 CUs of every CTU.
      - high
      - Read the four quadrant entries on consecutive cycles, scale one a cycle, carry four vector pairs with candidate 0 and pick each tile's pair in the sequencer. A decision has up to four vector beats.
-     - ``+test=dr1_quadrants``, ``+test=latency``
+     - case ``dr1_quadrants`` of ``+test=design_review``, ``+test=latency``
    * - DR-2
      - LEFT, LEFT2 and TOPLEFT lie in one 8x8 column. For a 64x64 CU at (64, 64) after a left CTU of four 32x32 CUs, the single entry of that column held only the last write, and in-place write-backs overwrote above-row entries that other CU sizes of the CTU still needed.
      - high
      - The banks hold only the row above the current CTU row, written at CTU close. The current CTU's motion, its left column and its corner are registers, and every read returns the latest write-back to its position.
-     - ``+test=dr2_neighbors``, ``+test=random1``, ``+test=random2``
+     - case ``dr2_neighbors`` of ``+test=design_review``, ``+test=random1``, ``+test=random2``
    * - DR-3
      - With an intra collocated block the standard takes candidate 0 from the median predictor, which the plan lacked. Added in series, it put the first request at cycle 14, or past it with a write-back pending.
      - high
      - A median-predictor path in ``sdu_temporal`` runs in parallel with the window read and scales each neighbor vector by one multiply with a per-picture constant.
-     - ``+test=dr3_intra_col``, ``+test=latency`` (both paths, write-back pending)
+     - case ``dr3_intra_col`` of ``+test=design_review``, ``+test=latency`` (both paths, write-back pending)
    * - DR-4
      - The 6,816 tile cycles left out about 44 + L cycles a CU, which gives 8,100 at 16 lanes with L = 18. At 12 lanes the tiles alone take 8,400 and the CTU passes 9,700, yet choosing ``LANES`` by cell count alone could have picked 12.
      - high
@@ -38,7 +38,7 @@ The last column names what covers each fix, not whether it passes, which is reco
      - Dual candidate 2 cancelled at tile 5 with 13 beats owed on ``ref_rsp0`` and 19 on ``ref_rsp1``. The owed beats landed as rows of candidate 3's first tile, or the gated hypothesis 1 path lost them, and buffers read only in part were never freed, so the CU hung.
      - high
      - A queue of outstanding requests per channel whose entries a cancel marks for discard and never removes, no withdrawal of a presented request, buffer reuse only after all beats landed and the patch was read or discarded, an echoed tag, and the hypothesis 1 path gated only with its queue empty.
-     - ``+test=dr5_cancel_owed`` (``ref_rsp1`` stalled 200 cycles mid-patch), ``+test=cancel``
+     - case ``dr5_cancel_owed`` of ``+test=design_review`` (``ref_rsp1`` stalled 200 cycles mid-patch), ``+test=cancel``
    * - DR-6
      - A core reset alone at source word 100, motion entry 70 and response beat 8 left every later CTU, window and patch shifted, with no error, since the streams carry no markers.
      - high

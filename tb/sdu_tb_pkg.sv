@@ -1,6 +1,7 @@
 package sdu_tb_pkg;
 
   string test_name = "workload";
+  string case_name = "";
   longint fail_cycle = -1;
   bit bench_done = 0;                   // every check of the run has been made
 
@@ -10,7 +11,7 @@ package sdu_tb_pkg;
   task automatic bench_fail(longint cycle, string what);
     if (fail_cycle < 0) begin
       fail_cycle = cycle;
-      $display("MISMATCH test=%s cycle=%0d: %s", test_name, cycle, what);
+      $display("MISMATCH test=%s case=%s cycle=%0d: %s", test_name, case_name, cycle, what);
       $finish;
     end
   endtask

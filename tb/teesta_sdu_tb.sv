@@ -114,7 +114,6 @@ module teesta_sdu_tb;
 
   // CASE FILES
 
-  string       case_name;
   string       case_dir;
   logic [31:0] counts [0:15];
   logic [31:0] ring_mem [0:MAX_RING-1];
@@ -164,6 +163,13 @@ module teesta_sdu_tb;
   int          stall_cycles [2] = '{0, 0};
 
   task automatic configure();
+    gap_pct = 0;
+    max_gap = 1;
+    sink_stall_pct = 0;
+    req_stall_pct = 0;
+    rsp_gap_pct = 0;
+    stall_every = '{0, 0};
+    stall_cycles = '{0, 0};
     case (test_name)
       "workload", "latency": begin
       end
@@ -245,6 +251,16 @@ module teesta_sdu_tb;
     .injected_cycle (injected_cycle)
   );
 
+  // CASE LIST
+
+  string  run_name;
+  string  case_list [$];
+  logic   list_run = 0;
+  int     case_index = 0;
+  longint case_start_cycle = 0;
+  int     stalls_base [2] = '{0, 0};     // cache counters at the start of the case
+  int     injected_base = 0;
+
   // STREAM STATE
 
   int     src_sent;
@@ -286,7 +302,7 @@ module teesta_sdu_tb;
   longint ctu_end_cycle [MAX_CTU];
   int     measure_queue [$];
   int     latency_of [MAX_DESC];
-  int     core_resets = 0;
+  int     core_resets = 0;               // core resets alone within the case
   longint release_cycle = 0;             // first edge with rst_n high after a reset
   longint release_valid_cycle = -1;
 
@@ -539,8 +555,8 @@ module teesta_sdu_tb;
     cycle <= cycle + 1;
     rst_hist = {rst_hist[2:0], rst_n};
 
-    if (cycle > CYCLE_LIMIT) begin
-      bench_fail(cycle, $sformatf("watchdog: run exceeds %0d cycles (%s)", CYCLE_LIMIT, status()));
+    if (cycle - case_start_cycle > CYCLE_LIMIT) begin
+      bench_fail(cycle, $sformatf("watchdog: case exceeds %0d cycles (%s)", CYCLE_LIMIT, status()));
     end
 
     // ports quiet from the third edge after rst_n is sampled low until two edges after it rises
@@ -1017,7 +1033,7 @@ module teesta_sdu_tb;
     foreach (files[f]) begin
       fd = $fopen({case_dir, files[f]}, "r");
       if (fd == 0) begin
-        bench_fail(0, $sformatf("case file %s%s is missing", case_dir, files[f]));
+        bench_fail(cycle, $sformatf("case file %s%s is missing", case_dir, files[f]));
       end
       $fclose(fd);
     end
@@ -1032,7 +1048,7 @@ module teesta_sdu_tb;
     pic_height = counts[7];
     n_pic = counts[8];
     if (n_ring > MAX_RING || n_desc > MAX_DESC || n_src > MAX_SRC || n_mvf > MAX_MVF || n_nwb > MAX_NWB || n_dec > MAX_DEC) begin
-      bench_fail(0, $sformatf("case %s is larger than the bench's arrays", case_name));
+      bench_fail(cycle, $sformatf("case %s is larger than the bench's arrays", case_name));
     end
     if (n_ring > 0) $readmemh({case_dir, "ring.hex"}, ring_mem, 0, n_ring - 1);
     if (n_desc > 0) $readmemh({case_dir, "desc.hex"}, desc_mem, 0, n_desc - 1);
@@ -1102,7 +1118,7 @@ module teesta_sdu_tb;
       logic [63:0] d;
       d = desc_mem[i][63:0];
       if (pos >= n_dec) begin
-        bench_fail(0, $sformatf("case %s: dec.hex ends before the decision of descriptor %0d", case_name, i));
+        bench_fail(cycle, $sformatf("case %s: dec.hex ends before the decision of descriptor %0d", case_name, i));
       end
       dec_pos[i] = pos;
       dec_beats[i] = 1 + int'(dec_mem[pos][38:36]);
@@ -1113,7 +1129,7 @@ module teesta_sdu_tb;
       ctu_of[i] = n_ctu - 1;
       ctu_last[n_ctu - 1] = i;
       if (!tag_known[d[36:29]]) begin
-        bench_fail(0, $sformatf("case %s: descriptor %0d names picture tag %0d that ring.hex never sets", case_name, i, d[36:29]));
+        bench_fail(cycle, $sformatf("case %s: descriptor %0d names picture tag %0d that ring.hex never sets", case_name, i, d[36:29]));
       end
       pic_is_b[i] = tag_is_b[d[36:29]];
       if (pic_is_b[i]) begin
@@ -1140,14 +1156,14 @@ module teesta_sdu_tb;
       held_wb[i] = -1;
       if (desc_mem[i][66]) begin
         if (fence_abs < 1 || fence_abs > n_nwb) begin
-          bench_fail(0, $sformatf("case %s: descriptor %0d holds back write-back %0d of %0d", case_name, i, fence_abs - 1, n_nwb));
+          bench_fail(cycle, $sformatf("case %s: descriptor %0d holds back write-back %0d of %0d", case_name, i, fence_abs - 1, n_nwb));
         end
         held_wb[i] = fence_abs - 1;
         held_by[fence_abs - 1] = i;
       end
     end
     if (pos != n_dec) begin
-      bench_fail(0, $sformatf("case %s: decisions of %0d descriptors take %0d beats, dec.hex has %0d", case_name, n_desc, pos, n_dec));
+      bench_fail(cycle, $sformatf("case %s: decisions of %0d descriptors take %0d beats, dec.hex has %0d", case_name, n_desc, pos, n_dec));
     end
     chan1_lists = any_f && any_b ? 2'b11 : (any_b ? 2'b10 : 2'b01);
   endtask
@@ -1352,10 +1368,11 @@ module teesta_sdu_tb;
   task automatic print_report(int planned);
     $display("decisions: %0d CUs, %0d beats, all equal to the case", n_desc, n_dec);
     $display("reference: %0d requests on channel 0, %0d on channel 1, %0d stalls on channel 0, %0d on channel 1, %0d requests after the last decision",
-             cache_requests[0], cache_requests[1], cache_stalls[0], cache_stalls[1], requests_after_last);
+             cache_requests[0], cache_requests[1], cache_stalls[0] - stalls_base[0], cache_stalls[1] - stalls_base[1],
+             requests_after_last);
     $display("ring: %0d words returned, %0d lost in reset, %0d core resets", ring_returned, ring_lost, core_resets);
-    if (inject_count > 0) begin
-      $display("tag errors: %0d wrong-tag beats dropped, each reported in a decision", injected_count);
+    if (inject_count > injected_base) begin
+      $display("tag errors: %0d wrong-tag beats dropped, each reported in a decision", injected_count - injected_base);
     end
     if (pairs_missed > 0) begin
       $display("NOTE %0d held write-backs did not go in their descriptor's cycle", pairs_missed);
@@ -1422,24 +1439,27 @@ module teesta_sdu_tb;
       end
       $display("FIGURE worst_ctu_cycles %0d", worst);
     end
-    $display("FIGURE cycles %0d", cycle);
   endtask
 
-  initial begin
-    string name;
-    int planned;
+  // CASE SEQUENCE
 
-    if ($value$plusargs("test=%s", name)) begin
-      test_name = name;
+  function automatic void split_list(string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > first) begin
+          case_list.push_back(text.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
     end
-    case_name = test_name;
-    if (test_name == "reset_core" || test_name == "reset_ring") begin
-      case_name = "random1";
-    end
-    if ($value$plusargs("case=%s", name)) begin
-      case_name = name;
-    end
-    void'($value$plusargs("seed=%d", seed));
+  endfunction
+
+  // Everything that a run of one case sets up before the resets are released.
+  task automatic prepare_case(string test, string folder);
+    test_name = test;
+    case_name = folder;
     case_dir = {"tests/cases/", case_name, "/"};
     configure();
     rand_src = seed_for(seed, 1);
@@ -1453,9 +1473,19 @@ module teesta_sdu_tb;
       node_known[a] = 0;
     end
     node_set_valid = '{0, 0};
+    desc_enable = 0;
+    core_resets = 0;
+    ring_returned = 0;
+    ring_lost = 0;
+    pairs_missed = 0;
+    winner_requests_checked = 0;
+    case_start_cycle = cycle;
 
     load_case();
     index_case();
+    if (list_run) begin
+      $display("CASE %0d of %0d in run %s: %s", case_index + 1, case_list.size(), run_name, test_name);
+    end
     $display("test %s, case %s, seed %0d: %0d descriptors, %0d CTUs, %0d pictures, %0dx%0d, clk period %0.4f ns",
              test_name, case_name, seed, n_desc, n_ctu, n_pic, pic_width, pic_height, period_ns);
 
@@ -1467,20 +1497,15 @@ module teesta_sdu_tb;
       mvf_limit = n_mvf < 70 ? n_mvf : 70;
     end
     streams_restart();
+  endtask
 
-    // both resets from time zero, released at unrelated times
-    fork
-      begin
-        repeat (20) @(posedge clk);
-        #0.2;
-        rst_n = 1;
-      end
-      begin
-        repeat (10) @(posedge ring_clk);
-        #2.3;
-        ring_rst_n = 1;
-      end
-    join
+  task automatic run_case();
+    int planned;
+
+    // the cache model counts on through every reset
+    inject_count = injected_count;
+    injected_base = injected_count;
+    stalls_base = cache_stalls;
 
     // settings before the first descriptor
     ring_read_applied(0, 8'h00);
@@ -1516,7 +1541,8 @@ module teesta_sdu_tb;
       bench_fail(cycle, $sformatf("%0d requests issued after the last decision are still unanswered", cache_outstanding));
     end
     if (flag_owed || injected_count != inject_count) begin
-      bench_fail(cycle, $sformatf("%0d wrong-tag beats injected, %0d reported as tag_error", injected_count, flagged_count));
+      bench_fail(cycle, $sformatf("%0d wrong-tag beats injected, %0d reported as tag_error",
+                                  injected_count - injected_base, flagged_count - injected_base));
     end
     ring_read_applied(1, last_tag);
     ring_drain();
@@ -1536,6 +1562,84 @@ module teesta_sdu_tb;
 
     if (fail_cycle < 0) begin
       print_report(planned);
+    end
+  endtask
+
+  // Every entry of a +cases= list runs as a +test= run of that name would, with the same seed.
+  // Both resets are asserted between entries, so that each one starts at a picture start with no
+  // settings held in the core or the node.
+  initial begin
+    string name;
+    string list;
+    string folder;
+
+    if ($value$plusargs("test=%s", name)) begin
+      test_name = name;
+    end
+    run_name = test_name;
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("cases=%s", list)) begin
+      list_run = 1;
+      split_list(list);
+      if (case_list.size() == 0) begin
+        bench_fail(cycle, "+cases= names no case");
+      end
+      if ($test$plusargs("case=")) begin
+        bench_fail(cycle, "+case= applies to a run of one case, not to a +cases= list");
+      end
+    end else begin
+      case_list.push_back(test_name);
+    end
+
+    for (int k = 0; k < case_list.size() && fail_cycle < 0; k++) begin
+      // both resets held from time zero for the first case, asserted again for every later one
+      if (k > 0) begin
+        fork
+          begin
+            @(posedge clk);
+            #0.2;
+            rst_n = 0;
+          end
+          begin
+            @(posedge ring_clk);
+            #2.3;
+            ring_rst_n = 0;
+          end
+        join
+      end
+
+      folder = case_list[k];
+      if (folder == "reset_core" || folder == "reset_ring") begin
+        folder = "random1";
+      end
+      if (!list_run && $value$plusargs("case=%s", name)) begin
+        folder = name;
+      end
+      case_index = k;
+      prepare_case(case_list[k], folder);
+
+      // released at unrelated times
+      fork
+        begin
+          repeat (20) @(posedge clk);
+          #0.2;
+          rst_n = 1;
+        end
+        begin
+          repeat (10) @(posedge ring_clk);
+          #2.3;
+          ring_rst_n = 1;
+        end
+      join
+
+      run_case();
+    end
+
+    if (fail_cycle < 0) begin
+      if (list_run) begin
+        $display("cases: %0d of %0d passed in run %s", case_list.size(), case_list.size(), run_name);
+      end
+      $display("FIGURE cycles %0d", cycle);
       bench_done = 1;
     end
     $finish;
@@ -1545,6 +1649,9 @@ module teesta_sdu_tb;
     if (fail_cycle < 0 && bench_done) begin
       $display("BENCH PASS");
     end else begin
+      if (list_run && case_name != "") begin
+        $display("run %s failed in case %0d of %0d, %s", run_name, case_index + 1, case_list.size(), case_name);
+      end
       $display("BENCH FAIL");
     end
   end

@@ -101,13 +101,23 @@ $(PLAN)/floorplan.mk: $(STAMPS)/plan.sha
 
 # OpenROAD's write_sdc names registers without the escapes of their bus
 # brackets, so the canonical copies that ORFS writes match none of them on
-# reading, and every exception aimed at them would cover all paths. The
-# committed SDC is put back in their place before each stage that reads it.
+# reading, and every exception aimed at them would cover all paths. Each
+# stage reads the committed SDC instead, through a two-line file that leaves
+# scan_en free and, after the tree, marks the tree as built, so that clocks
+# are propagated and port budgets count from the mean register clock
+# arrival.
+define flow_sdc
+	printf 'set ::scan_en_free 1\nsource %s\n' $(CURDIR)/constraints/func.sdc > $(RESULTS)/$(1)
+endef
+
+define tree_sdc
+	printf 'set ::scan_en_free 1\nset ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/func.sdc > $(RESULTS)/$(1)
+endef
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	cp constraints/func.sdc $(RESULTS)/1_synth.sdc
+	$(call flow_sdc,1_synth.sdc)
 	$(ORFS) do-floorplan
-	cp constraints/func.sdc $(RESULTS)/2_1_floorplan.sdc
-	cp constraints/func.sdc $(RESULTS)/2_floorplan.sdc
+	$(call flow_sdc,2_1_floorplan.sdc)
+	$(call flow_sdc,2_floorplan.sdc)
 
 # PLACEMENT
 place: $(RESULTS)/3_place.odb
@@ -115,18 +125,11 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
 
-# After the tree, each stage reads the committed SDC with the tree marked as
-# built, so that clocks are propagated and port budgets count from the mean
-# register clock arrival (see the note on write_sdc above).
-define tree_sdc
-	printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/func.sdc > $(RESULTS)/$(1)
-endef
-
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
-	cp constraints/func.sdc $(RESULTS)/3_place.sdc
+	$(call flow_sdc,3_place.sdc)
 	$(ORFS) do-cts
 	$(call tree_sdc,4_cts.sdc)
 
@@ -206,7 +209,7 @@ model-check:
 	$(PYTHON_EXE) tests/model_check.py
 
 bench:
-	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(WORK)/signoff_bench
+	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(WORK)/signoff_bench
 
 test: model-check bench ci-flow
 

@@ -17,9 +17,12 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # SCAN MODE
 # Functional mode holds scan_en low. The shift paths into SI keep their
-# timing even so, since SDFH has an SI check without a condition, and the
-# flow repairs their hold.
-set_case_analysis 0 [get_ports scan_en]
+# timing even so, since SDFH has an SI check without a condition. The flow
+# reads this file with ::scan_en_free set, so that the scan enable net is
+# buffered for shift and its paths repaired like any other.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -17,7 +17,7 @@ port           dir  description
 ``ring_rst_n`` in   ring reset, active low, asynchronous to ``ring_clk`` at the pin
 ============== ==== ========================================================================
 
-Each reset is synchronized by two flip-flops in its own domain and acts synchronously after that. ``clk`` must run for at least four cycles while ``rst_n`` is low, and ``ring_clk`` for at least four cycles while ``ring_rst_n`` is low. After that no output of the domain is unknown.
+Each reset is synchronized by two flip-flops in its own domain and acts synchronously after that. ``clk`` must run for at least four cycles while ``rst_n`` is low, and ``ring_clk`` for at least four cycles while ``ring_rst_n`` is low. After that no valid or ready output of the domain is unknown, and ``ring_out_data`` is zero after the ring reset. Other data outputs are defined only while their valid is high.
 
 ``rst_n`` is the reset of the encoder's whole core-clock domain, so the unit's stream partners (descriptor and write-back source, source and motion streams, reference cache, decision sink) are reset with it.
 

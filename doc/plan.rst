@@ -326,6 +326,25 @@ Utilization is cells, taps and macros over the L-shaped core, measured by our ow
 
 Both the cell area and the macro sizes (abstract fakeram views) are estimates, so this outline is one too *(est.)*. The script snaps it to the row height and site width. This outline is replaced by the one derived in the same way from the first synthesis' cell area, and is then fixed at RTL freeze.
 
+At RTL freeze the floorplan script takes the cell area of the synthesized netlist with scan flops in place of plain ones, 26,379 um2 (38 dead cells left out), and its tap estimate of 256 um2 (runs P2 and P3), so that::
+
+    26,379 + 256 + 11,842 = 38,477 um2
+    38,477 / 0.53 = 72,598 um2 of core
+
+and after the snap to rows and sites the outline is:
+
+=================================== =====================
+die width W                         421.20 um
+die height H                        210.60 um
+notch (north-east), W/3 x H/2       140.40 x 105.30 um
+bounding box area                   88,704.7 um2
+L-shaped die area                   73,920.6 um2
+L-shaped core area                  72,561 um2
+utilization at the floorplan        53.04%
+=================================== =====================
+
+This outline is fixed from RTL freeze on.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -7,8 +7,8 @@
 # The ten SRAM clock pins, taken off by flow/cts_pre.tcl, are then tapped
 # off the free-running register tree, ahead of the registers. Each macro
 # gets a short chain of its own: a BUFx4, or for the two macros behind the
-# hypothesis 1 clock gate a copy of that gate with the same enables, and
-# BUFx4 delay buffers after it. Tap and chain length are chosen so that the
+# hypothesis 1 clock gate BUFx4 buffers ending in a copy of that gate with
+# the same enables. Tap and chain length are chosen so that the
 # macro's clock arrives 40 to 55 ps ahead of the registers' mean arrival at
 # the fast corner, the advance of the plan's section on the SRAM clock
 # advance. Setup and hold are then repaired at both corners.
@@ -24,6 +24,7 @@ if {![info exists ::sram_clock_pins]} {
   close $list_file
 }
 
+set ::scan_en_free 1
 set ::clock_tree_built 1
 if {![info exists ::env(SDU_FUNC_SDC)]} { error "cts_post: SDU_FUNC_SDC is not set" }
 source $::env(SDU_FUNC_SDC)
@@ -104,10 +105,11 @@ foreach entry $::sram_clock_pins {
   dict set ::chains $name [dict create gate $gate tap {} extra 0 made {}]
 }
 
-# A chain starts at its tap with the gate copy or a buffer, and is buffered
-# every 45 um on its way to the macro, since an unbuffered clock wire of a
-# few hundred um on M5 costs more than 100 ps. Extra buffers at the macro
-# set the delay.
+# A chain starts at its tap and is buffered every 45 um on its way to the
+# macro, since an unbuffered clock wire of a few hundred um on M5 costs more
+# than 100 ps. Extra buffers at the macro set the delay. A gated macro's
+# copy of the clock gate comes last, beside the macro, so that its enable
+# is checked against a clock only slightly ahead of the registers.
 proc sdu_build_chain {name tap extra} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -131,17 +133,19 @@ proc sdu_build_chain {name tap extra} {
     set run_y [expr {$along - $run_x}]
     lappend places [list [expr {$tx + ($x >= $tx ? $run_x : -$run_x)}] [expr {$ty + ($y >= $ty ? $run_y : -$run_y)}]]
   }
-  for {set k 0} {$k < $extra} {incr k} {
+  set gate [dict get $chain gate]
+  set tail [expr {$extra + ($gate ne "NULL")}]
+  for {set k 0} {$k < $tail} {incr k} {
     lappend places [list $x [expr {$y + round(0.27 * ($k + 1) * $dbu)}]]
   }
   set ::taps_used [lsearch -all -inline -not -exact $::taps_used [lindex [dict get $chain tap] 0]]
   lappend ::taps_used $tap_name
   set made {}
-  set gate [dict get $chain gate]
+  set last [expr {[llength $places] - 1}]
   set i 0
   foreach place $places {
     set inst_name "sram_clk_${name}_$i"
-    if {$i == 0 && $gate ne "NULL"} {
+    if {$i == $last && $gate ne "NULL"} {
       set inst [odb::dbInst_create $block [$gate getMaster] $inst_name]
       foreach pin_name {ENA SE} { [$inst findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet] }
       set in_pin CLK
@@ -171,15 +175,21 @@ proc sdu_pick_tap {name due} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [sdu_pin_xy [[$block findInst $name] findITerm clk]] x y
   set best {}
+  set earliest {}
   foreach tap $::taps {
     lassign $tap tap_name - tx ty arrival
     if {$tap_name in $::taps_used} continue
     set hops [expr {max(1, int(ceil((abs($x - $tx) + abs($y - $ty)) / (45.0 * $dbu))))}]
     set end [expr {$arrival + ($hops + 1) * $::per_buffer}]
+    if {![llength $earliest] || $end < [lindex $earliest 0]} { set earliest [list $end $tap] }
     if {$end > $due} continue
     if {![llength $best] || $end > [lindex $best 0]} { set best [list $end $tap] }
   }
-  if {![llength $best]} { error "cts_post: no free-running tap for $name ends before [expr {$due * 1e12}] ps" }
+  if {![llength $best]} {
+    puts [format "cts_post: WARNING no tap for %s ends before %.1f ps, the earliest ends at %.1f ps" \
+      $name [expr {$due * 1e12}] [expr {[lindex $earliest 0] * 1e12}]]
+    return [lindex $earliest 1]
+  }
   return [lindex $best 1]
 }
 
@@ -204,8 +214,16 @@ for {set round 1} {$round <= 8} {incr round} {
       set changed 1
     } elseif {$advance < $::advance_min} {
       set due [expr {[sdu_arrival $name/clk fast] - ($::advance_min - $advance) - 5e-12}]
-      sdu_build_chain $name [sdu_pick_tap $name [expr {$due - $extra * $::per_buffer}]] $extra
-      set changed 1
+      set ::taps_used [lsearch -all -inline -not -exact $::taps_used [lindex $tap 0]]
+      set earlier [sdu_pick_tap $name [expr {$due - $extra * $::per_buffer}]]
+      lappend ::taps_used [lindex $tap 0]
+      if {[lindex $earlier 0] ne [lindex $tap 0]} {
+        sdu_build_chain $name $earlier $extra
+        set changed 1
+      } elseif {$extra > 0} {
+        sdu_build_chain $name $tap [expr {$extra - 1}]
+        set changed 1
+      }
     }
   }
   if {!$changed} break

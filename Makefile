@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
 
-.PHONY: all synth floorplan place cts grt route final check-final check-floorplan check-flow timing-place ci-flow early clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final check-final scan-sim reset-sim signoff check-floorplan check-flow timing-place ci-flow early clean-flow FORCE
 all: final check-final
 
 # STAGE STAMPS
@@ -179,7 +179,21 @@ check-final:
 	$(CHECK) scripts/check_macros.py $(FINAL) || status=1; \
 	$(CHECK) scripts/check_layers.py flow/config.mk $(FINAL) || status=1; \
 	$(CHECK) scripts/check_scan.py $(FINAL) || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
 	exit $$status
+
+# Gate-level simulations of the routed netlist: every chain shifted in
+# shift mode, and a four-state start from unknown registers through reset.
+scan-sim:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/scan_shift_sim.py $(RESULTS)/6_final.v --work $(WORK)/gate/scan_shift --jobs $(NUM_CORES)
+
+reset-sim:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/reset_sim.py $(RESULTS)/6_final.v --work $(WORK)/gate/reset
+
+# The whole sign-off run on the routed design.
+signoff:
+	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --out $(WORK)/signoff
 
 # Unconstrained endpoints, names that match nothing, illegal macros and
 # unconnected supplies, on the placed database.

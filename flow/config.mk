@@ -73,6 +73,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
+# GLOBAL ROUTE
+# A first pass routes on even with overflow left, so that detailed routing
+# shows where the design cannot be routed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # GDS
 # The fakeram macros have abstract views only.
 export GDS_ALLOW_EMPTY = fakeram.*

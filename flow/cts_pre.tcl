@@ -23,3 +23,42 @@ foreach entry $::sram_clock_pins {
   puts $list_file $entry
 }
 close $list_file
+
+# CLOCK GATES ON ONE SPOT
+# The 64 neighbor-entry gates each clock 62 registers spread over the whole
+# bit-sliced store, so placement puts all of them on one spot, and their 64
+# subtree roots then overflowed global routing there by more than ten times
+# the capacity. Gates that share a 10 um spot with seven or more others are
+# spread on a grid over the area of their registers before the tree is
+# built.
+set spot [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set crowds {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  dict lappend crowds "[expr {$x / $spot}],[expr {$y / $spot}]" $inst
+}
+dict for {key gates} $crowds {
+  if {[llength $gates] < 8} continue
+  set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+  foreach gate $gates {
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [[$sink getInst] getLocation] x y
+      set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    }
+  }
+  set columns [expr {int(ceil(sqrt([llength $gates])))}]
+  set rows [expr {int(ceil([llength $gates] / double($columns)))}]
+  set k 0
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set column [expr {$k % $columns}]
+    set row [expr {$k / $columns}]
+    $gate setLocation [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}] \
+      [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
+    incr k
+  }
+  puts "cts_pre: [llength $gates] clock gates spread over [expr {($x1 - $x0) / 1000.0}] x [expr {($y1 - $y0) / 1000.0}] um"
+}
+detailed_placement

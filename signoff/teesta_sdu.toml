@@ -141,3 +141,17 @@ name = "signals_on_m8"
 command = "openroad -python -exit scripts/check_layers.py flow/config.mk build/teesta_sdu/results/3_place.odb"
 says = "routing layers: 1 failure(s)"
 needs = ["build/teesta_sdu/results/3_place.odb"]
+
+[[fault]]
+name = "scan_enable_off"
+build = "python3 scripts/damage_netlist.py build/teesta_sdu/results/6_final.v build/teesta_sdu/results/6_final.v scan-enable-off"
+command = "python3 scripts/scan_shift_sim.py build/teesta_sdu/results/6_final.v --work build/fault_scan_sim --jobs 4"
+says = "SCAN SHIFT FAIL"
+needs = ["build/teesta_sdu/results/6_final.v"]
+
+[[fault]]
+name = "ring_reset_off"
+build = "python3 scripts/damage_netlist.py build/teesta_sdu/results/6_final.v build/teesta_sdu/results/6_final.v ring-reset-off"
+command = "python3 scripts/reset_sim.py build/teesta_sdu/results/6_final.v --work build/fault_reset_sim"
+says = "RESET SIM FAIL"
+needs = ["build/teesta_sdu/results/6_final.v"]

@@ -18,9 +18,12 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # SCAN MODE
 # Functional mode holds scan_en low. The shift paths into SI keep their
 # timing even so, since SDFH has an SI check without a condition. The flow
-# reads this file with ::scan_en_free set, so that the scan enable net is
-# buffered for shift and its paths repaired like any other.
-if {![info exists ::scan_en_free] || !$::scan_en_free} {
+# reads this file with ::scan_en_free set, so that the scan enable net gets
+# its slew and fanout repaired for shift. Its paths are timed in shift mode
+# only, at the 10 ns shift clock, so the flow does not time them here.
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+  set_false_path -from [get_ports scan_en]
+} else {
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -1,6 +1,9 @@
 include = "signoff/teesta_sdu.limits.toml"
 design = "design.json"
 
+# About 190,000 cells after the tree: every tool gets four times its time-out.
+patience = 4
+
 # A run on another build or stage: -D results=FOLDER -D stage=NAME
 [vars]
 results = "build/teesta_sdu/results"

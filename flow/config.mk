@@ -77,7 +77,17 @@ export SETUP_SLACK_MARGIN = 0
 # A first pass routes on even with overflow left, so that detailed routing
 # shows where the design cannot be routed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair after global routing is left out: in run P5 its hold repair, with
+# global-route parasitics updated after every buffer, took half an hour for
+# 1,100 of 5,201 failing endpoints. Hold is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # GDS
 # The fakeram macros have abstract views only.
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# DETAILED ROUTE
+# A first pass stops detailed routing after ten iterations (the tool's
+# default is 64), so that the whole sign-off runs on the routed design within
+# one working day; the violations left are counted and listed.
+export DETAILED_ROUTE_END_ITERATION = 10

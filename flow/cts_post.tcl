@@ -81,6 +81,15 @@ while {[llength $pending]} {
 }
 puts "cts_post: [llength $::taps] tree buffers on the free-running clk tree"
 
+# The clk port's own net is a tap too, the earliest of all, and the only one
+# that several chains may share: a macro that no tree buffer reaches early
+# enough gets a chain from the pin, padded at the macro to its due time.
+set clk_bterm [$block findBTerm clk]
+set clk_box [lindex [[lindex [$clk_bterm getBPins] 0] getBoxes] 0]
+set ::port_tap [list clk [$block findNet clk] \
+  [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}] [expr {([$clk_box yMin] + [$clk_box yMax]) / 2}] 0.0]
+lappend ::taps $::port_tap
+
 lassign [::clock_arrival::measure clk] - - means
 set ::mean_fast [dict get $means fast]
 set ::advance_min 40e-12
@@ -178,7 +187,7 @@ proc sdu_pick_tap {name due} {
   set earliest {}
   foreach tap $::taps {
     lassign $tap tap_name - tx ty arrival
-    if {$tap_name in $::taps_used} continue
+    if {$tap_name in $::taps_used && $tap_name ne "clk"} continue
     set hops [expr {max(1, int(ceil((abs($x - $tx) + abs($y - $ty)) / (45.0 * $dbu))))}]
     set end [expr {$arrival + ($hops + 1) * $::per_buffer}]
     if {![llength $earliest] || $end < [lindex $earliest 0]} { set earliest [list $end $tap] }
@@ -245,6 +254,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Hold buffers: the platform bars every fractional-drive cell, which leaves
+# BUFx2 (about 10 ps at FF) as the only hold buffer. The kit's hold buffers
+# HB2xp67 to HB4xp67 give more delay for their area.
+unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper
 
 detailed_placement

@@ -1,11 +1,14 @@
 Runs
 ====
 
-One row per run of the flow. Slack is in ps at SS (setup) and FF (hold) with placement parasitics, ideal clocks before the tree. Area is the standard-cell area without taps.
+One row per run of the flow. Slack is in ps at SS (setup) and FF (hold): with placement parasitics and ideal clocks for a run that stopped at placement, with placement parasitics and the built tree after the tree stage, and from the sign-off's extracted parasitics for a routed run. Area is the standard-cell area without taps. P4 ran on a machine that was shut down, and only the figures read from its logs while it ran are kept.
 
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 run   RTL        stage        WNS       TNS           hold WNS   overflow   DRC   cell area    note
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 P1    f208095    placement    −302.8    −158,696      −3.4       not run    n/a   26,789 um2   first placement of the full design; record ``p1_first_placement.rst``
 P2    a1b6d16    placement    +24.9     0             −2.1       not run    n/a   26,126 um2   after pipelining both ends; record ``p2_pipelined_placement.rst``
+P3    a1b6d16    global route −2.1      not read      −40.1      191        n/a   not read     first tree; 64 clock gates on one spot overflow a GCell; record ``p3_clock_tree.rst``
+P4    a1b6d16    global route −0.3      −0.7          −36.9      not read   n/a   not read     clock gates spread, scan enable buffered; machine shut down; record ``p4_spread_gates.rst``
+P5    a1b6d16    global route −28.0     −28.2         −35.2      0          n/a   28,171 um2   whole flow from synthesis; stopped in the slow hold repair after global routing; record ``p5_first_full_pass.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================

@@ -145,6 +145,7 @@ route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) -no_splash -exit flow/net_names.tcl 2>&1 | tee $(LOGS)/5_4_net_names.log
 	$(call tree_sdc,5_route.sdc)
 
 # FILL, FINAL REPORT AND GDS

@@ -75,6 +75,52 @@ from = ["u_ring_node.pull_answer", "u_ring_node.pull_match"]
 to = ["u_settings.answer_q", "u_settings.answer_match_q"]
 reason = "held while the acknowledge is high and taken on the synchronized acknowledge"
 
+# STRUCTURE
+# Fields that the interface note marks zero: written as 0 by the sender and
+# ignored by the receiver.
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]",
+         "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]",
+         "nwb_data[62]", "nwb_data[63]"]
+reason = "bits 63:53 of a CU descriptor and 63:62 of a motion entry are zero fields, ignored by the unit"
+
+[[allow]]
+what = "unread_input"
+names = ["ref_rsp0_data[192]", "ref_rsp0_data[193]", "ref_rsp0_data[194]", "ref_rsp0_data[195]", "ref_rsp0_data[196]", "ref_rsp0_data[197]",
+         "ref_rsp0_data[198]", "ref_rsp0_data[199]", "ref_rsp0_data[200]", "ref_rsp0_data[201]", "ref_rsp0_data[202]", "ref_rsp0_data[203]",
+         "ref_rsp0_data[204]", "ref_rsp0_data[205]", "ref_rsp0_data[206]", "ref_rsp0_data[207]", "ref_rsp0_data[208]", "ref_rsp0_data[209]",
+         "ref_rsp0_data[210]", "ref_rsp0_data[211]", "ref_rsp0_data[212]", "ref_rsp0_data[213]", "ref_rsp0_data[214]", "ref_rsp0_data[215]",
+         "ref_rsp0_data[216]", "ref_rsp0_data[217]", "ref_rsp0_data[218]", "ref_rsp0_data[219]", "ref_rsp0_data[220]", "ref_rsp0_data[221]",
+         "ref_rsp0_data[222]", "ref_rsp0_data[223]", "ref_rsp0_data[224]", "ref_rsp0_data[225]", "ref_rsp0_data[226]", "ref_rsp0_data[227]",
+         "ref_rsp0_data[228]", "ref_rsp0_data[229]", "ref_rsp0_data[230]", "ref_rsp0_data[231]", "ref_rsp0_data[232]", "ref_rsp0_data[233]",
+         "ref_rsp0_data[234]", "ref_rsp0_data[235]", "ref_rsp0_data[236]", "ref_rsp0_data[237]", "ref_rsp0_data[238]", "ref_rsp0_data[239]",
+         "ref_rsp0_data[240]", "ref_rsp0_data[241]", "ref_rsp0_data[242]", "ref_rsp0_data[243]", "ref_rsp0_data[244]", "ref_rsp0_data[245]",
+         "ref_rsp0_data[246]", "ref_rsp0_data[247]", "ref_rsp0_data[248]", "ref_rsp0_data[249]", "ref_rsp0_data[250]", "ref_rsp0_data[251]",
+         "ref_rsp0_data[252]", "ref_rsp0_data[253]", "ref_rsp0_data[254]", "ref_rsp0_data[255]",
+         "ref_rsp1_data[192]", "ref_rsp1_data[193]", "ref_rsp1_data[194]", "ref_rsp1_data[195]", "ref_rsp1_data[196]", "ref_rsp1_data[197]",
+         "ref_rsp1_data[198]", "ref_rsp1_data[199]", "ref_rsp1_data[200]", "ref_rsp1_data[201]", "ref_rsp1_data[202]", "ref_rsp1_data[203]",
+         "ref_rsp1_data[204]", "ref_rsp1_data[205]", "ref_rsp1_data[206]", "ref_rsp1_data[207]", "ref_rsp1_data[208]", "ref_rsp1_data[209]",
+         "ref_rsp1_data[210]", "ref_rsp1_data[211]", "ref_rsp1_data[212]", "ref_rsp1_data[213]", "ref_rsp1_data[214]", "ref_rsp1_data[215]",
+         "ref_rsp1_data[216]", "ref_rsp1_data[217]", "ref_rsp1_data[218]", "ref_rsp1_data[219]", "ref_rsp1_data[220]", "ref_rsp1_data[221]",
+         "ref_rsp1_data[222]", "ref_rsp1_data[223]", "ref_rsp1_data[224]", "ref_rsp1_data[225]", "ref_rsp1_data[226]", "ref_rsp1_data[227]",
+         "ref_rsp1_data[228]", "ref_rsp1_data[229]", "ref_rsp1_data[230]", "ref_rsp1_data[231]", "ref_rsp1_data[232]", "ref_rsp1_data[233]",
+         "ref_rsp1_data[234]", "ref_rsp1_data[235]", "ref_rsp1_data[236]", "ref_rsp1_data[237]", "ref_rsp1_data[238]", "ref_rsp1_data[239]",
+         "ref_rsp1_data[240]", "ref_rsp1_data[241]", "ref_rsp1_data[242]", "ref_rsp1_data[243]", "ref_rsp1_data[244]", "ref_rsp1_data[245]",
+         "ref_rsp1_data[246]", "ref_rsp1_data[247]", "ref_rsp1_data[248]", "ref_rsp1_data[249]", "ref_rsp1_data[250]", "ref_rsp1_data[251]",
+         "ref_rsp1_data[252]", "ref_rsp1_data[253]", "ref_rsp1_data[254]", "ref_rsp1_data[255]"]
+reason = "a response beat carries 23 pixels and the tag in bits 191:0 and zero above, which the unit ignores"
+
+[[allow]]
+what = "constant_output"
+names = ["ref_req_data[38]", "ref_req_data[39]", "ref_req_data[40]", "ref_req_data[41]", "ref_req_data[42]", "ref_req_data[43]",
+         "ref_req_data[44]", "ref_req_data[45]", "ref_req_data[46]", "ref_req_data[47]", "ref_req_data[48]", "ref_req_data[49]",
+         "ref_req_data[50]", "ref_req_data[51]", "ref_req_data[52]", "ref_req_data[53]", "ref_req_data[54]", "ref_req_data[55]",
+         "ref_req_data[56]", "ref_req_data[57]", "ref_req_data[58]", "ref_req_data[59]", "ref_req_data[60]", "ref_req_data[61]",
+         "ref_req_data[62]", "ref_req_data[63]"]
+reason = "bits 63:38 of a reference request are a zero field, written as 0"
+
 # COVERAGE
 
 [[coverage.exclude]]

@@ -87,9 +87,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # DETAILED ROUTE
-# A first pass stops detailed routing after six iterations (the tool's
+# A first pass stops detailed routing after two iterations (the tool's
 # default is 64), so that the whole sign-off runs on the routed design within
-# one working day; the violations left are counted and listed. Detailed
-# routing runs at 8 threads: at 14 it passed 48 GB in its first iteration
-# and was killed for want of memory (run P6).
-export DETAILED_ROUTE_END_ITERATION = 6
+# one working day; the violations left are counted and listed. The router
+# needs about 48 GB at 8 threads as at 14 (run P6), and its first iteration
+# took about an hour at 8 threads.
+export DETAILED_ROUTE_END_ITERATION = 2

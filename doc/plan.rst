@@ -345,6 +345,11 @@ utilization at the floorplan        53.04%
 
 This outline is fixed from RTL freeze on.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the RTL of commit a1b6d16: the files under ``rtl/`` have not changed since, and the outline above is the one that the first full pass (runs P3 to P5) was built on. The runs of that pass called for no RTL change: the clock tree, hold and routing findings are flow matters, the four-state reset simulation of the placed netlist found no valid or ready output unknown after reset, and the structure check's unread inputs and constant outputs are the interface's zero fields. From the freeze on, continuous integration measures line and branch coverage of this RTL beside the bench and the mutants. An RTL change after the freeze needs a failing test, a report or a review finding as its reason, and reopens the outline only if the synthesized cell area moves by more than 1%.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -87,8 +87,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # DETAILED ROUTE
-# A first pass stops detailed routing after two iterations (the tool's
-# default is 64), so that the whole sign-off runs on the routed design within
+# A first pass stops detailed routing after its iteration 2, the third (the
+# tool's default end is 64), so that the whole sign-off runs on the routed design within
 # one working day; the violations left are counted and listed. The router
 # needs about 48 GB at 8 threads as at 14 (run P6), and its first iteration
 # took about an hour at 8 threads.

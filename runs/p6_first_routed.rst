@@ -1,0 +1,124 @@
+P6: first routed design, GDS and the whole sign-off
+===================================================
+
+The first run through every stage. It took the placement of run P5 (same build folder, RTL of commit a1b6d16) and ran the tree stage again with the ``flow/cts_post.tcl`` of commit f42fc8e, then global routing without the repair after it, detailed routing (six iterations, 8 threads), fill, the final stage and GDS, with ``make grt``, ``make route`` and ``make final``. The tree stage was run in a second build folder from a copy of P5's placement database and copied back, with the stage stamp written for the committed script, so that ``make`` took it as built; every other stage ran in place.
+
+Clock tree
+----------
+
+The same three crowds of clock gates were spread as in P5. The SRAM clock chains, now free to start at the clk pin::
+
+    cts_post: mean register clock arrival 639.6 ps (slow) 387.7 ps (fast)
+    cts_post: SRAM u_back/u_patch_seq/u_patch_buf00/u_macro tap clkbuf_1_1_0_clk_regs chain 3 advance 10.7 ps (fast) 17.3 ps (slow)
+    cts_post: SRAM u_back/u_patch_seq/u_patch_buf01/u_macro tap clkbuf_regs_0_clk chain 5 advance 10.9 ps (fast) 11.8 ps (slow)
+    cts_post: SRAM u_back/u_patch_seq/u_patch_buf10/u_macro tap clkbuf_leaf_15_clk chain 6 advance 52.5 ps (fast) 45.6 ps (slow)
+    cts_post: SRAM u_back/u_patch_seq/u_patch_buf11/u_macro tap clkbuf_1_1__f_clk chain 8 advance 27.3 ps (fast) -9.6 ps (slow)
+    cts_post: SRAM u_col_store/u_col_win0/u_macro tap clkbuf_0_clk chain 11 advance 45.5 ps (fast) 44.8 ps (slow)
+    cts_post: SRAM u_col_store/u_col_win1/u_macro tap clk chain 12 advance 56.8 ps (fast) 30.3 ps (slow)
+    cts_post: SRAM u_front/u_nbr_store/u_nbr_bank0/u_macro tap clk chain 17 advance 55.0 ps (fast) 36.2 ps (slow)
+    cts_post: SRAM u_front/u_nbr_store/u_nbr_bank1/u_macro tap clkbuf_0_clk_regs chain 4 advance 46.5 ps (fast) 60.5 ps (slow)
+    cts_post: SRAM u_src_store/u_src_buf0/u_macro tap clkbuf_1_0_0_clk_regs chain 3 advance 13.5 ps (fast) 21.3 ps (slow)
+    cts_post: SRAM u_src_store/u_src_buf1/u_macro tap clk chain 14 advance 47.4 ps (fast) 16.5 ps (slow)
+
+Five macros are within 40 to 55 ps at FF and ``u_col_win1`` 1.8 ps over; three of them, the ones that no tree buffer could serve in P5, start at the pin. ``u_patch_buf00``, ``u_patch_buf01``, ``u_patch_buf11`` and ``u_src_buf0`` stay short, where the tuning loop asked for the same tap again (run P7 tries a fix).
+
+Repair after the tree, with the kit's hold buffers let back::
+
+    cts_post: before repair
+    worst slack max -286.1
+    worst slack min -111.9
+    [INFO RSZ-0046] Found 11220 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 10573 hold buffers.
+    cts_post: after repair
+    worst slack max -28.6
+    worst slack min -33.6
+    tns max -29.6
+
+Against P5 from the same placement: hold −33.6 ps instead of −73.8 ps, hold TNS −5,160 ps instead of −64,776 ps, 10,573 hold buffers instead of 12,876. The worst hold endpoint left is a scan input, ``u_back/u_patch_seq/u_channel1/entry_pixels[1][45]/SI``. Setup still misses by 28.6 ps at one endpoint, the enable of the lanes' clock gate. The database then held 189,418 standard cells of 28,314 um2 (SLVT 14.3%), 55.68% of the L.
+
+Global routing
+--------------
+
+Pin access 699 s, routing 42 s, no overflow, 1,425,181 um of wire::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1531317        547137           35.73%             0 /  0 /  0
+    M3             2142096        716215           33.44%             0 /  0 /  0
+    M4             1648332        382537           23.21%             0 /  0 /  0
+    M5             1696571        136414            8.04%             0 /  0 /  0
+    M6             1199955        122173           10.18%             0 /  0 /  0
+    M7             1317091          7961            0.60%             0 /  0 /  0
+    Total          9535362       1912437           20.06%             0 /  0 /  0
+
+Antenna repair after global routing found no violation.
+
+Detailed routing
+----------------
+
+The first attempt ran at 14 threads and was killed by the kernel for want of memory in its first iteration::
+
+    Completing 40% with 10277 violations.
+    elapsed time = 00:10:37, memory = 43566.51 (MB).
+    Command terminated by signal 9
+    Elapsed time: 21:37.97[h:]min:sec. CPU time: user 14770.00 sys 441.71 (1171%). Peak memory: 48991756KB.
+
+A second attempt at 8 threads and six iterations reached 42.8 GB by 20% of its first iteration and 47.8 GB by 50%, about the same as at 14 threads, so the router's memory follows the design rather than its threads. A 24 GB swap file was added to the machine (it is not part of the project). That attempt was stopped at 60% of its first iteration after 31 minutes, with 20,261 violations, since six iterations at that pace would have taken four hours or more. The third attempt, whose database this run keeps, ran at 14 threads and stopped after iteration 2, its third (``DETAILED_ROUTE_END_ITERATION = 2``).
+
+The kept attempt took 7,973 s for pin access and three iterations, at about 42 GB with up to 15.6 GB of it in swap::
+
+    [INFO DRT-0199]   Number of violations = 56509.
+    [INFO DRT-0199]   Number of violations = 6984.
+    [INFO DRT-0199]   Number of violations = 4834.
+
+The violations left, from ``5_route_drc.rpt``: 1,920 end-of-line keep-out, 1,012 metal spacing, 979 recheck markers, 405 shorts, 393 end-of-line spacing, 114 cut spacing, 10 cut shorts and one corner spacing; 2,669 on M2, 1,456 on M3, 335 on M4, 194 on M1, the rest on vias and upper layers. They crowd the south-west, under the neighbor store and the front end: the 50 um squares at x 50 to 150 um, y 0 to 100 um hold 2,074 of them, and the neighbor store is the densest bit-sliced block there. Antenna checks after routing found no violation. Fill cells were then placed, and the 83 nets of the SRAM clock chains, named like their buffers, were renamed (``flow/net_names.tcl``).
+
+Own checks on the routed database
+---------------------------------
+
+Run on ``5_route.odb`` (the final stage adds no change to cells or wires)::
+
+    5_route.odb: core 72561 um2, cells 58967, taps 245, macros 11842 um2, utilization 97.92%
+    cells 189418: LVT 162266, RVT 0, SLVT 27152 (14.3%)
+    pins by edge: notch horizontal 324, notch vertical 258, south 285, west 196
+    lane channel patch_buf00-01: 32.41 um
+    lane channel patch_buf10-11: 32.41 um
+    signal wiring on M1, M2, M3, M4, M5, M6, M7
+    scan flops 29286, on chains 29286, other sequential cells 0
+
+The utilization script counts the fill cells as cells here (97.92%); without them the figure is that of the tree stage, 55.68%, since routing adds no cell. Its judgement is of the floorplan's 53.04%, which passes. The threshold mix, pin edges, macros and keep-outs, routing layers and scan chains pass.
+
+Final stage
+-----------
+
+``make final`` stopped in ORFS's final report, after ``6_final.odb`` was written and before the DEF, the netlist and the GDS::
+
+    write_db /work/main/build/teesta_sdu/results/6_final.odb
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+    Error: final_report.tcl, 16 ODB-1111
+
+The report deletes every routing obstruction before it writes the DEF, and the obstructions that the polygon die brings with it are the database's own. The final stage needs a report step of the project's that leaves them in place.
+
+Sign-off on the routed database
+-------------------------------
+
+Routing ended at 08:00 of the working day, too late for the whole run, so the structure, size, placement, grid, antenna, routing, macro, crossing and timing groups were started on ``5_route.odb`` (``-D stage=5_route``, 8 jobs). What had reported when this record was written::
+
+    N/A   antenna      the kit has no antenna rules
+    OPEN  size         1 of 2 items passed, 80 s
+            fail cells: 1.6602e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+    PASS  structure    7 of 7 items passed, 88 s
+            note: constant outputs that are listed: 26
+            note: unread inputs that are listed: 141
+    PASS  placement    4 of 4 items passed, 134 s
+    FAIL  grid         6 of 7 items passed, 205 s
+            fail pins: 506134 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_0_2/VDD, FILLER_0_2/VSS, ...
+
+The grid miss is the fill cells, placed after the last ``global_connect``. The final report's own ``global_connect`` ties them in ``6_final.odb``, which sign-off has not read yet. The routing, macro, crossing and timing groups had not reported; that run was stopped with the working session. A trial of the gate-level simulation check made earlier the same day on the global-routing database passed 10 of its 11 items, those on the synthesized netlist; the eleventh, the build of the netlist written from the database, stopped in Yosys on the net names that ``flow/net_names.tcl`` now fixes.
+
+Fixes for the next pass
+-----------------------
+
+- A ``global_connect`` after fill, and a final report step that keeps the die's own obstructions, so that the DEF, netlist and GDS are written.
+- Hold repair on the routed database with the kit's hold buffers, and the clock-gate enable path of the lanes.
+- Detailed routing with more iterations on a design whose south-west is less crowded.

@@ -2,33 +2,39 @@
 
 teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadcast encoder. For every coding unit of 64, 32 or 16 luma pixels in an F or B picture it forms the five skip/direct candidates, predicts them with the standard's eight-tap quarter-pel filters in 16 lanes, costs them as 4x4 Hadamard SATD plus lambda times estimated bits with early termination, and returns the cheapest. It is one flat ASAP7 hard macro, top module `teesta_sdu`, clocked at 1.188 GHz, with ten SRAM macros in an L-shaped outline whose north-east notch holds the encoder's reference cache.
 
-![placed teesta-sdu](doc/figures/place.png)
+![routed teesta-sdu](doc/figures/route.png)
 
-Placed database of run P2 (RTL of commit a1b6d16), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
+Routed database of run P6 (`5_route.odb`; RTL of commit a1b6d16, flow of commit f42fc8e), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**. The RTL, its testbench and the flow through placement exist, and setup timing is met at placement with ideal clocks (run P2). Clock-tree synthesis, routing and the whole sign-off run have not been done.
+The block is **not signed off**. The first full pass (run P6) took the design from synthesis through the clock tree and detailed routing, but its final stage stopped before the GDS (ORFS's `deleteRoutingObstructions` cannot delete the obstructions that the L-shaped die creates, ODB-1111), and the whole `signoff run` has not yet been made on a routed database. Part of the sign-off ran on the routed database, with the results listed below as far as they came in. The RTL is frozen at the RTL of commit a1b6d16.
 
 ## Targets and results
 
+Figures of run P6 are from the project's own checks on its routed database or from its tree stage, as each row says; the run's own lines are in `runs/p6_first_routed.rst`.
+
 | target | limit | measured | run / commit |
 |---|---|---|---|
-| worst CTU, 4K60 | at most 9,700 cycles (5% margin: 9,215) | 7,781 cycles | bench `+test=workload`, a1b6d16 |
-| temporal latency, uncontended | at most 14 cycles | 14 cycles (predictor path, write-back pending); 13 collocated | bench `+test=latency`, a1b6d16 |
-| cancel reaches the patch-buffer read enables | the cycle after | holds in every run (assertion `sdu_cancel_check`) | bench, a1b6d16 |
-| core clock | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | WNS +24.9 ps, TNS 0 at placement, ideal clocks (P1: −302.8 ps) | P2 |
-| cost loop (accumulate, saturate, compare) | one cycle | +310.5 ps slack at placement | P2 |
-| cancel mask to patch-buffer chip enables | one cycle | +125.5 ps slack at placement, before the SRAM clock advance | P2 |
-| hold at FF | 8 ps uncertainty | −2.1 ps at placement, ideal clocks (no tree yet) | P2 |
-| utilization of the L-shaped core | 53% at the start | 53.0% at the floorplan, 52.7% placed | P2 |
-| outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 421.20 x 210.60 um, notch 140.40 x 105.30 um | P2 |
-| SLVT share | at most 28% of cells | 15.1% (25,974 of 172,109) | P2 |
-| pin edges | reference channels on the notch, streams west, rest south | 324 notch horizontal, 258 notch vertical, 196 west, 285 south | P2 |
-| routing layers | signals M1 to M7, M8 and M9 for power | settings M2 to M7 for signals; supply straps to M9 | P2 |
-| macro area | the ten SRAM macros at full size | 11,842 um2 | P2 |
-| placed cells | about 50,000 (estimate) | 172,109 standard cells (176,141 after synthesis; P1: 193,495) | P2 |
-| scan | core and ring chains apart, none ending on a synchronizer | 8 chains, 29,286 scan flops, check passes | P2 |
-| static IR drop | within 2.5% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| worst CTU, 4K60 | at most 9,700 cycles (5% margin: 9,215) | 7,781 cycles | bench `+test=workload`, RTL a1b6d16 |
+| temporal latency, uncontended | at most 14 cycles | 14 cycles (predictor path, write-back pending); 13 collocated | bench `+test=latency`, RTL a1b6d16 |
+| cancel reaches the patch-buffer read enables | the cycle after | holds in every run (assertion `sdu_cancel_check`) | bench, RTL a1b6d16 |
+| line and branch coverage | at least 90% each | 100% of 1,982 lines, 100% of 989 branches (4 points excluded with a reason) | `--only coverage`, RTL a1b6d16 |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `--only mutants`, RTL a1b6d16 |
+| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | −28.6 ps after the tree at one endpoint, the lanes' clock-gate enable (placement parasitics); not yet timed by sign-off on the routed design | P6 |
+| hold at FF | 8 ps uncertainty, repaired with a 5 ps margin | −33.6 ps, TNS −5.2 ns after the tree (placement parasitics); not yet timed by sign-off on the routed design | P6 |
+| SRAM clock advance | 40 ps at FF (plan, DR-9) | 5 of 10 macros within 40 to 55 ps at FF and one 1.8 ps over; 4 short (+10.7 to +27.3 ps) | P6 tree stage |
+| utilization of the L-shaped core | 53% at the start | 53.04% at the floorplan; 55.68% after the tree and hold repair (routing adds no cell) routed | P6 |
+| outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 421.20 x 210.60 um, notch 140.40 x 105.30 um | P6 |
+| SLVT share | at most 28% of cells | 14.3% (27,152 of 189,418), routed database | P6 |
+| pin edges | reference channels on the notch, streams west, rest south | 324 notch horizontal, 258 notch vertical, 196 west, 285 south; check passes on the routed database | P6 |
+| routing layers | signals M1 to M7, M8 and M9 for power | signal wiring on M1 to M7 only, supply straps to M9; check passes on the routed database | P6 |
+| macros | the ten SRAM macros at full size, never turned | 11,842 um2; R0 and MY only, lane channels 32.41 um; check passes on the routed database | P6 |
+| cells | about 50,000 (estimate); size check at most 150,000 after synthesis | 176,141 after synthesis; 189,418 standard cells routed; sign-off counts 166,020 after synthesis without buffers and ties (size check open) routed | P6 |
+| scan | core and ring chains apart, none ending on a synchronizer; every chain shifts | 8 chains, 29,286 scan flops, check passes on the routed database; the gate-level shift simulation is not yet run on the routed netlist | P6 |
+| reset | no valid or ready output unknown after reset (four-state simulation) | passes on the placed netlist (run P3's flow); not yet run on the routed netlist | P6 |
+| detailed routing | no violation | 4,834 violations after three iterations (bounded), 405 of them shorts | P6 |
+| static IR drop | within 2.5% per rail | not run on the routed design | |
+| DRC, LVS | clean | not run on the routed design | |
+| power with the workload's activity | reported | not run on the routed design | |
 
 Figures that rest on the fakeram views (macro timing, power) are estimates, because those views are abstract and typical only.
 
@@ -37,43 +43,48 @@ Figures that rest on the fakeram views (macro timing, power) are estimates, beca
 Closed (landed and passing):
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`) and the design review table (`doc/design_review.rst`);
 - the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`);
-- the full RTL at 16 lanes with all ten macros, and the self-checking testbench with twelve runs, all passing under `signoff run --only lock,design,bench`;
-- mutants: the draw passes its bars (`--only mutants`), with the survivors listed below;
-- constraints for `func` and `shift`, the flow through placement on a designed L-shaped floorplan, scan stitching, and the project's own floorplan and scan checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`, all nine caught on the P2 placement, see `runs/p2_pipelined_placement.rst`);
-- setup timing at placement: WNS +24.9 ps, TNS 0 (run P2).
+- the full RTL at 16 lanes with all ten macros, frozen at the RTL of commit a1b6d16 (`doc/plan.rst`, section RTL freeze); the outline at freeze is W 421.20 um, H 210.60 um, notch 140.40 x 105.30 um, bounding box 88,704.7 um2;
+- the self-checking testbench with fourteen runs, all passing, line and branch coverage at 100%, and the mutant bars (`signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit a1b6d16, run at commit 52575f1);
+- constraints for `func` and `shift`, the flow from synthesis to GDS with a saved database per stage and content stamps, scan stitching, the SRAM clock taps after the tree, and the project's own checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`);
+- global routing without overflow (runs P5 and P6).
 
-Open:
-- setup timing is met at placement with ideal clocks only (P2); the clock tree with the SRAM clock advance, hold repair at FF and routing come next;
-- the design synthesizes to 176,141 cells, three and a half times the requirements' estimate of 50,000 and above the size check's ceiling of 150,000 (1.5 times the locked 100,000); the documents' cell budget is corrected to the measured figure, and the size check stays open (`signoff/pending`);
+Open (each with its run; `signoff/pending` holds the sign-off's rows):
+- the final stage and GDS: ORFS's final report stops with `[ERROR ODB-1111] You cannot delete a system created obstruction` when it deletes routing obstructions before writing the DEF, since the polygon die brings obstructions of its own; `6_final.odb` is written, but no DEF, netlist or GDS (run P6);
+- the whole `signoff run` on the routed database: detailed routing of run P6 ended at 08:00 on its working day, too late for the whole run, so only some groups were run on `5_route.odb`: structure and placement pass, antenna is not applicable (the kit has no antenna rules), size stays open, and grid fails because the 506,134 supply pins of the fill cells were placed after the last `global_connect` (not a row of `signoff/pending`: the final report's own `global_connect` ties them in `6_final.odb`, which sign-off has not read yet, and the flow will tie them after fill); the routing, macro and timing groups of that run had not reported when this was written. DRC, LVS, power, IR drop, gate-level simulation, equivalence, the RTL match, timing on extracted parasitics and the faults are still to be run on a routed database;
+- detailed routing was bounded to three iterations for this first pass and left 4,834 violations, 405 of them shorts, most in the south-west under the neighbor store; the router needs about 42 GB of memory, and a first iteration took about an hour at 8 threads and 35 minutes at 14 (run P6);
+- setup: one endpoint, the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, misses by about 28 ps after the tree, since the gate's clock pin is 220 ps up the tree (runs P5 and P6);
+- hold at FF after the tree: −33.6 ps, TNS −5.2 ns, mostly scan inputs between flops on gated and free-running branches (run P6); repair on the routed database is the next step;
+- the SRAM clock advance: four macros are short of 40 ps at FF, and the tap search that would move them does not yet settle (run P7);
+- the design synthesizes to 176,141 cells, three and a half times the requirements' estimate of 50,000 and above the size check's ceiling of 150,000 (1.5 times the locked 100,000); the documents' cell budget is corrected to the measured figure, and the size check stays open (`signoff/pending`); after the tree and hold repair the routed design holds about 190,000;
 - the temporal latency is exactly at its bound of 14 cycles, so no later change may add a cycle ahead of the first request;
 - the interpolator is laid out for `LANES` = 16 only, so the workload cannot be measured at 12 lanes (the plan's arithmetic rules 12 out at 8,400 tile cycles);
-- coverage is at 87.5% of lines and 74.8% of branches against 90% (commit 82a26c4), almost all of the miss being the 255-entry reciprocal table, whose entries the cases reach only for the few distances they use;
 - the stores' immediate assertions fire before reset has acted when the bench starts from random register values with some seeds; they judge nothing after reset, and gate-level runs carry no assertions;
-- clock-tree synthesis, routing, GDS, the whole sign-off run, power, IR drop, DRC and LVS.
-
-Mutant survivors of the last draw (each gets a better test, or a written reason where no input that the interface allows can reach it) are listed in `tb/README.rst`.
+- the scan enable is a chain of about 70 buffers with about 2.2 ns of insertion (run P4), which the 10 ns shift period allows;
+- continuous integration takes about an hour against the 20 minutes aimed at.
 
 ## Running it
 
-The project needs the `signoff` command installed on the machine (the project's sign-off tool), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
+The project needs the `signoff` command installed on the machine (the project's sign-off tool; only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 
     make test
 
-is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model, runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,mutants`, runs the flow through placement, the project's floorplan and scan checks, and `signoff run --early` on the placed database. A run from a clean clone took 67 minutes on eight cores, far over the 20 minutes we aim at: synthesis (15 minutes) and timing-driven global placement (21 minutes) of about 176,000 cells take most of it, and the mutants 7 minutes. Shortening it is open.
+is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model, runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement, the project's floorplan and scan checks, and `signoff run --early` on the placed database. A run from a clean clone took 67 minutes on eight cores before coverage was added (commit 0d8063c), far over the 20 minutes we aim at: synthesis (15 minutes) and timing-driven global placement (21 minutes) of about 176,000 cells take most of it, the mutants 9 minutes and coverage 1. Shortening it is open.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
+    make all
+
+runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` then runs the whole sign-off. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing needs about 43 GB of memory whatever its thread count (run P6), so a 48 GB machine runs it alone. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | the top-level testbench and the model of `fakeram7_64x256` |
+| `tb/` | the top-level testbench, the model of `fakeram7_64x256` and the gate-level benches |
 | `model/` | bit-exact Python model and the case generator |
 | `tests/cases/` | generated test cases (from `model/gen_cases.py`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, floorplan script, power grid, scan swap and stitch |
-| `scripts/` | own checks (utilization, Vt mix, pins, macros, layers, scan) and report helpers |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | ORFS configuration, floorplan script, power grid, scan swap and stitch, clock-tree hooks |
+| `scripts/` | own checks (utilization, Vt mix, pins, macros, layers, scan, scan shift and reset simulations) and report helpers |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, integration notes, design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run, and the sign-off figures (`signoff.csv`) |

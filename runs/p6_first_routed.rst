@@ -114,7 +114,20 @@ Routing ended at 08:00 of the working day, too late for the whole run, so the st
     FAIL  grid         6 of 7 items passed, 205 s
             fail pins: 506134 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_0_2/VDD, FILLER_0_2/VSS, ...
 
-The grid miss is the fill cells, placed after the last ``global_connect``. The final report's own ``global_connect`` ties them in ``6_final.odb``, which sign-off has not read yet. The routing, macro, crossing and timing groups had not reported; that run was stopped with the working session. A trial of the gate-level simulation check made earlier the same day on the global-routing database passed 10 of its 11 items, those on the synthesized netlist; the eleventh, the build of the netlist written from the database, stopped in Yosys on the net names that ``flow/net_names.tcl`` now fixes.
+The grid miss is the fill cells, placed after the last ``global_connect``. The final report's own ``global_connect`` ties them in ``6_final.odb``, which sign-off has not read yet. Later in the same run, on the parasitics that sign-off extracted from the routed layout::
+
+    FAIL  electrical   11 of 13 items passed, 1049 s
+            fail slew/func/SS: 86 pins over; worst u_back/u_patch_seq/place13987/A 0.3528 ns (at most 0.32), u_back/u_patch_seq/place13996/A 0.35 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 1052 s
+    PASS  macros       15 of 15 items passed, 1056 s
+    OPEN  slack        29 of 36 items passed, 1057 s
+            fail setup/func/SS: -0.009199 ns (at least 0), u_front/u_nbr_store/r1_source[3]$_DFF_P_/QN to u_front/u_nbr_store/nbr_entry[48]$_SDFF_PN0_/D; 8 of 59908 endpoints miss, by 0.04068 ns in all
+            fail hold/func/SS: -0.036191 ns (at least 0), ... to u_back/u_decision/g_entry[5].entry_q[113]$_DFF_P_/SI; 110 of 59905 endpoints miss, by 0.974 ns in all
+            fail hold/func/FF: -0.042102 ns (at least 0), u_back/u_interp/g_group[1].window[7][41]$_DFF_P_/QN to u_back/u_patch_seq/u_channel1/entry_pixels[1][45]$_DFFE_PP_/SI; 1046 of 59905 endpoints miss, by 6.836 ns in all
+    PASS  corners      11 of 11 items passed, 1057 s
+    PASS  crossings    7 of 7 items passed, 1086 s
+
+Hold in ``shift`` mode fails with the same figures as in ``func``. Setup on the routed design is better than after the tree (−9.2 ps at 8 endpoints against −28.6 ps), and hold at FF slightly worse (−42.1 ps against −33.6 ps), as the worst hold endpoints are scan inputs between flops on branches far apart in the tree. The routing, clocks, SDC, constrained and exceptions checks had not reported when the run was stopped with the working session. A trial of the gate-level simulation check made earlier the same day on the global-routing database passed 10 of its 11 items, those on the synthesized netlist; the eleventh, the build of the netlist written from the database, stopped in Yosys on the net names that ``flow/net_names.tcl`` now fixes.
 
 Fixes for the next pass
 -----------------------

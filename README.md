@@ -19,8 +19,8 @@ Figures of run P6 are from the project's own checks on its routed database or fr
 | cancel reaches the patch-buffer read enables | the cycle after | holds in every run (assertion `sdu_cancel_check`) | bench, RTL a1b6d16 |
 | line and branch coverage | at least 90% each | 100% of 1,982 lines, 100% of 989 branches (4 points excluded with a reason) | `--only coverage`, RTL a1b6d16 |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `--only mutants`, RTL a1b6d16 |
-| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | −28.6 ps after the tree at one endpoint, the lanes' clock-gate enable (placement parasitics); not yet timed by sign-off on the routed design | P6 |
-| hold at FF | 8 ps uncertainty, repaired with a 5 ps margin | −33.6 ps, TNS −5.2 ns after the tree (placement parasitics); not yet timed by sign-off on the routed design | P6 |
+| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | WNS −9.2 ps, 8 of 59,908 endpoints, TNS −40.7 ps (`func`, SS, extracted) | P6, sign-off `slack` on `5_route.odb` |
+| hold at FF | 8 ps uncertainty, repaired with a 5 ps margin | WNS −42.1 ps, 1,046 endpoints, TNS −6.84 ns at FF; −36.2 ps at SS; the same in `shift` (scan inputs) | P6, sign-off `slack` on `5_route.odb` |
 | SRAM clock advance | 40 ps at FF (plan, DR-9) | 5 of 10 macros within 40 to 55 ps at FF and one 1.8 ps over; 4 short (+10.7 to +27.3 ps) | P6 tree stage |
 | utilization of the L-shaped core | 53% at the start | 53.04% at the floorplan; 55.68% after the tree and hold repair (routing adds no cell) routed | P6 |
 | outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 421.20 x 210.60 um, notch 140.40 x 105.30 um | P6 |
@@ -50,10 +50,11 @@ Closed (landed and passing):
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the final stage and GDS: ORFS's final report stops with `[ERROR ODB-1111] You cannot delete a system created obstruction` when it deletes routing obstructions before writing the DEF, since the polygon die brings obstructions of its own; `6_final.odb` is written, but no DEF, netlist or GDS (run P6);
-- the whole `signoff run` on the routed database: detailed routing of run P6 ended at 08:00 on its working day, too late for the whole run, so only some groups were run on `5_route.odb`: structure and placement pass, antenna is not applicable (the kit has no antenna rules), size stays open, and grid fails because the 506,134 supply pins of the fill cells were placed after the last `global_connect` (not a row of `signoff/pending`: the final report's own `global_connect` ties them in `6_final.odb`, which sign-off has not read yet, and the flow will tie them after fill); the routing, macro and timing groups of that run had not reported when this was written. DRC, LVS, power, IR drop, gate-level simulation, equivalence, the RTL match, timing on extracted parasitics and the faults are still to be run on a routed database;
+- the whole `signoff run` on the routed database: detailed routing of run P6 ended at 08:00 on its working day, too late for the whole run, so only some groups were run on `5_route.odb`: structure and placement pass, antenna is not applicable (the kit has no antenna rules), size stays open, and grid fails because the 506,134 supply pins of the fill cells were placed after the last `global_connect` (not a row of `signoff/pending`: the final report's own `global_connect` ties them in `6_final.odb`, which sign-off has not read yet, and the flow will tie them after fill); macros, parasitics, corners and crossings pass; slack is open (setup −9.2 ps at 8 endpoints, hold −42.1 ps at FF at 1,046, mostly scan inputs); electrical fails on 86 pins over the 0.32 ns slew limit, the worst 0.353 ns in the patch sequencer; the routing, clocks, SDC, constrained and exceptions checks had not reported when this was written. DRC, LVS, power, IR drop, gate-level simulation, equivalence, the RTL match, timing on extracted parasitics and the faults are still to be run on a routed database;
 - detailed routing was bounded to three iterations for this first pass and left 4,834 violations, 405 of them shorts, most in the south-west under the neighbor store; the router needs about 42 GB of memory, and a first iteration took about an hour at 8 threads and 35 minutes at 14 (run P6);
-- setup: one endpoint, the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, misses by about 28 ps after the tree, since the gate's clock pin is 220 ps up the tree (runs P5 and P6);
-- hold at FF after the tree: −33.6 ps, TNS −5.2 ns, mostly scan inputs between flops on gated and free-running branches (run P6); repair on the routed database is the next step;
+- setup: 8 endpoints miss by up to 9.2 ps on the routed design (run P6); after the tree the worst was the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, whose clock pin is 220 ps up the tree (runs P5 and P6);
+- hold at FF on the routed design: −42.1 ps, TNS −6.84 ns over 1,046 endpoints, mostly scan inputs between flops on gated and free-running branches (run P6); repair on the routed database is the next step;
+- slew: 86 pins over the 0.32 ns limit at SS, the worst 0.353 ns on placement buffers of the patch sequencer (run P6);
 - the SRAM clock advance: four macros are short of 40 ps at FF, and the tap search that would move them does not yet settle (run P7);
 - the design synthesizes to 176,141 cells, three and a half times the requirements' estimate of 50,000 and above the size check's ceiling of 150,000 (1.5 times the locked 100,000); the documents' cell budget is corrected to the measured figure, and the size check stays open (`signoff/pending`); after the tree and hold repair the routed design holds about 190,000;
 - the temporal latency is exactly at its bound of 14 cycles, so no later change may add a cycle ahead of the first request;

@@ -95,4 +95,4 @@ Findings and fixes
 - Five macros get no tap early enough. The clk pin's own net is now a tap that several chains may share, padded at the macro.
 - Repair after global routing is left out for this pass (``SKIP_INCREMENTAL_REPAIR``); remaining hold misses are for a repair on the routed database.
 
-Run P6 takes the tree stage again from this run's placement with these fixes, and goes on to GDS.
+Run P6 takes the tree stage again from this run's placement with these fixes, and goes on through detailed routing.

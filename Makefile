@@ -83,7 +83,8 @@ $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_SETTINGS),$(RESULTS)/5_1_grt.odb)
 
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc flow/set_rc.tcl)
+	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc flow/set_rc.tcl \
+		flow/final.tcl)
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -151,9 +152,13 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 # FILL, FINAL REPORT AND GDS
 final: $(RESULTS)/6_final.gds
 
+# The platform's final report is replaced by flow/final.tcl, which keeps the
+# obstructions that hold the outline's notch.
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(call tree_sdc,5_route.sdc)
-	$(ORFS) do-finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(call tree_sdc,6_1_fill.sdc)
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report run
 	$(call tree_sdc,6_final.sdc)
 	$(ORFS) do-gds
 

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
 
-.PHONY: all synth floorplan place cts grt route final check-final scan-sim reset-sim signoff check-floorplan check-flow timing-place ci-flow early clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff check-floorplan check-flow timing-place ci-flow early clean-flow FORCE
 all: final check-final
 
 # STAGE STAMPS
@@ -56,7 +56,8 @@ GRT_SETTINGS = CORNERS LAYER_PARASITICS_FILE FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL 
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
 	GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR DONT_USE_CELLS
 ROUTE_SETTINGS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
-FINAL_SETTINGS = LAYER_PARASITICS_FILE GDS_ALLOW_EMPTY GDS_FILES PRE_FINAL_REPORT_TCL
+ECO_SETTINGS = CORNERS HOLD_SLACK_MARGIN DONT_USE_CELLS
+FINAL_SETTINGS = LAYER_PARASITICS_FILE GDS_ALLOW_EMPTY GDS_FILES FILL_CELLS
 
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,synth,$(SYNTH_SETTINGS),$(RTL))
@@ -82,8 +83,14 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_SETTINGS),$(RESULTS)/5_1_grt.odb)
 
-$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc flow/set_rc.tcl \
+$(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,eco,$(ECO_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc flow/eco_hold.tcl)
+
+$(STAMPS)/eco_route.sha: $(RESULTS)/5_5_eco_edit.odb FORCE
+	$(call stamp,eco_route,ECO_ROUTE_END_ITERATION,$(RESULTS)/5_5_eco_edit.odb flow/eco_route.tcl)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_5_eco.odb FORCE
+	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/5_5_eco.odb constraints/func.sdc flow/set_rc.tcl \
 		flow/final.tcl)
 
 # SYNTHESIS
@@ -149,6 +156,17 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) -no_splash -exit flow/net_names.tcl 2>&1 | tee $(LOGS)/5_4_net_names.log
 	$(call tree_sdc,5_route.sdc)
 
+# HOLD ECO ON THE ROUTED DATABASE
+eco: $(RESULTS)/5_5_eco.odb
+eco-edit: $(RESULTS)/5_5_eco_edit.odb
+
+$(RESULTS)/5_5_eco_edit.odb: $(STAMPS)/eco.sha
+	$(call tree_sdc,5_route.sdc)
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco run
+
+$(RESULTS)/5_5_eco.odb: $(STAMPS)/eco_route.sha
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run
+
 # FILL, FINAL REPORT AND GDS
 final: $(RESULTS)/6_final.gds
 
@@ -156,8 +174,6 @@ final: $(RESULTS)/6_final.gds
 # obstructions that hold the outline's notch.
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(call tree_sdc,5_route.sdc)
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(call tree_sdc,6_1_fill.sdc)
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report run
 	$(call tree_sdc,6_final.sdc)
 	$(ORFS) do-gds

@@ -93,3 +93,9 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # needs about 48 GB at 8 threads as at 14 (run P6), and its first iteration
 # took about an hour at 8 threads.
 export DETAILED_ROUTE_END_ITERATION = 2
+
+# HOLD ECO
+# Detailed routing after the hold ECO ends after its iteration 1. An ECO
+# iteration passes over the whole die as a first one does, at the same
+# memory, so that two took about an hour and a half at 14 threads.
+export ECO_ROUTE_END_ITERATION = 1

@@ -4,19 +4,22 @@
 # writes the DEF, and stops on this design's outline (ODB-1111): the L-shaped
 # die's notch is held by obstructions that the database itself creates and
 # that cannot be deleted. This step does the rest of that report's work and
-# keeps those obstructions: it connects the supply pins of every cell added
-# since the last connection (fill and tap cells included), writes the final
-# database, the DEF for the GDS merge and the netlist without physical-only
-# cells. Timing is left to sign-off, which extracts the routed design itself.
+# keeps those obstructions: it fills the rows again (the hold ECO took the
+# fill cells out), connects the supply pins of every cell added since the
+# last connection, writes the final database, the DEF for the GDS merge and
+# the netlist without physical-only cells. Timing is left to sign-off, which
+# extracts the routed design itself.
 #
 # Run by the Makefile through the platform flow's run target, which sets the
-# environment that load.tcl reads.
+# environment that load.tcl reads. Reads 5_5_eco.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables final
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design 5_5_eco.odb 5_route.sdc
 
 set_propagated_clock [all_clocks]
+
+filler_placement $::env(FILL_CELLS)
+check_placement
 
 # Supply pins of cells placed after the last connection, fill cells above all.
 global_connect

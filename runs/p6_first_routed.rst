@@ -129,9 +129,53 @@ The grid miss is the fill cells, placed after the last ``global_connect``. The f
 
 Hold in ``shift`` mode fails with the same figures as in ``func``. Setup on the routed design is better than after the tree (−9.2 ps at 8 endpoints against −28.6 ps), and hold at FF slightly worse (−42.1 ps against −33.6 ps), as the worst hold endpoints are scan inputs between flops on branches far apart in the tree. The routing, clocks, SDC, constrained and exceptions checks had not reported when the run was stopped with the working session. A trial of the gate-level simulation check made earlier the same day on the global-routing database passed 10 of its 11 items, those on the synthesized netlist; the eleventh, the build of the netlist written from the database, stopped in Yosys on the net names that ``flow/net_names.tcl`` now fixes.
 
+Final stage of our own and the whole sign-off
+---------------------------------------------
+
+The final stage was rewritten as ``flow/final.tcl`` (commit 9ff7b22). It leaves the 30 obstructions that the database reserves for the notch, one on each layer, connects the supply pins of the fill cells and checks that none is left open, and writes ``6_final.odb``, the DEF and the netlist; ``make final`` then streamed the GDS::
+
+    final: 0 supply pins left unconnected
+    final: 0 routing obstructions deleted, 30 reserved for the outline kept
+    [INFO] No orphan cells in the final layout
+
+The whole sign-off then ran on ``6_final`` (``signoff run signoff/teesta_sdu.toml -j 8 --record``, 2 h 30 min, out of the tree), with this commit's configuration and the pending rows of the time. Passed: lock, bench, design, structure, coverage, placement, gatesim (20 of 20 on the synthesized and the final netlist), equiv, power, mutants, grid, crossings, parasitics, corners, macros, exceptions, constrained, sdc, goals. Not applicable: rebuilt, frozen, antenna (the kit has no antenna rules), levels. Open or failed::
+
+    OPEN  size         fail cells: 1.6602e+05 cells (at most 1.5e+05), buffers and ties aside
+    FAIL  lvs          fail shorts: 200 shorts: VDD to cand_mv[168] to cand_mv[83] to clknet_0_clk_regs, ...
+    OPEN  electrical   fail slew/func/SS: 86 pins over; worst u_back/u_patch_seq/place13987/A 0.3528 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.009199 ns, 8 of 59908 endpoints miss, by 0.04068 ns in all
+                       fail hold/func/SS: -0.036191 ns, 110 of 59905 endpoints miss
+                       fail hold/func/TT: -0.0364 ns, 317 of 59905 endpoints miss
+                       fail hold/func/FF: -0.042102 ns, 1046 of 59905 endpoints miss, by 6.836 ns in all
+                       (shift: the same figures)
+    FAIL  ir           fail drop/VDD: 3.1489 % (at most 2.5), 22 mV at u_src_store/_1134_ (3.564, 164.43)
+    FAIL  drc          fail rule/M7.W.2: 683 of 'Max. horizontal width of M7 : 640nm' at (100.28, 39.39), ...
+                       and ten more rules with 1 to 36 markers each; the deck ran on 190 of the die's 946 windows
+    FAIL  rtl          fail registers: 4707 of 27748 registers' next states differ from the RTL
+                       fail macros: 30 of 1638 macro inputs differ from the RTL
+    FAIL  clocks       fail port_skew/func/SS/clk: 0.04971 ns (at most 0.042085), 3 of 1205 port registers over
+    FAIL  routing      4 of 35 items passed: 3,671 violations in 31 rules
+
+Causes, as far as they were read:
+
+- Routing, LVS and most DRC rules are the violations that detailed routing left after its three bounded iterations: 1,581 end-of-line keep-outs on M2, 570 spacing markers on M3, 402 shorts, most of them under the neighbor store in the south-west, whose clock-gated entry nets are named in the shorts.
+- The 683 M7 width markers are not routing. They stand on the left edges of the M9 straps (x 100.28 and 103.48 um are a VDD and a VSS strap, 5.4 um apart in y as the M6 straps are), so they are the M7 pads of the M6-to-M9 via stacks, which take the 1.6 um width of the M9 strap since the grid has no M7 or M8 straps. The grid needs M7 straps under the M9 ones, or narrower pads, in the next pass.
+- The IR drop is one spot. All 124 supply pins over 2.5% lie in two rows squeezed between the two column-window macros at the west edge (x 1.1 to 10.3 um, y 164.4 to 165.0 um); those rows reach the M5 straps only east of the macros, about 25 um away, and the drop falls along them from 0.3% at x 29 um to 3.15% at the edge. Elsewhere the worst is 2.40%. The floorplan should keep cells out of such a strip, or the grid should feed it.
+- Hold and slew are the figures of the partial run above; both are answered by the hold ECO on the routed database (run P8).
+- Port skew: three port registers of the neighbor store sit on leaves 50 ps later than the mean.
+- rtl: the proof pairs 27,748 registers and finds 4,707 whose next state differs, mostly interpolator pipeline registers (``vertical_part_q``, ``live_tap``, ``window``) and temporal-scaler products, while 2,100 RTL and 1,996 netlist registers find no partner; the final netlist is proved equal to the synthesized one (equiv) and passes the bench (gatesim). The check pairs registers by name. Synthesis reads small register arrays as memories and widens them before the flops are named (``Widening base width of memory live_tap ... by factor 4``, and the same for ``save_q``, ``vertical_part_q``, ``window``, the temporal scaler's ``c1_x`` and the channels' ``slot_of``), so a flop's name can belong to another element: the netlist's ``live_tap[1][0]`` computes ``pick_live[0] & column[64] | pick_live[1] & column[48]``, which is the RTL's ``live_tap[4][0]``. Paired by their next-state functions in a random simulation of 1,024 to 4,096 patterns (not a proof), all 213 flops of a lane, 2,782 of the temporal scaler and 334 of the cost unit match an RTL register; the rest of the differences follow from registers that read mis-paired ones, and the interpolator and channels were not checked this way. The two copies of the hypothesis-1 clock gate on the SRAM clock taps share the gate's enable and test-enable nets, so the patch buffers' clock pins differ only in name. Mapping the arrays to single flops before synthesis (``memory_collect``, ``memory_map`` in the canonicalize hook) gave the RTL's names on a lane alone; it needs a new synthesis and layout.
+
+The project's own checks on ``6_final.odb`` give the same lines as on ``5_route.odb`` above and pass (utilization 53.04% at the floorplan, SLVT 14.3%, pins 324/258/285/196, macros, signal wiring on M1 to M7, 29,286 scan flops on 8 chains). On the final netlist, run beside it::
+
+    SCAN SHIFT PASS: 8 chains, 29286 flops, 8522 steps with resets released and asserted, every bit out as shifted in
+    RESET SIM PASS: 9 control outputs known from reset cycle 4 through 259 clk and 21 ring_clk cycles, core ones low in reset
+
 Fixes for the next pass
 -----------------------
 
-- A ``global_connect`` after fill, and a final report step that keeps the die's own obstructions, so that the DEF, netlist and GDS are written.
+- A ``global_connect`` after fill, and a final report step that keeps the die's own obstructions, so that the DEF, netlist and GDS are written (done, commit 9ff7b22).
 - Hold repair on the routed database with the kit's hold buffers, and the clock-gate enable path of the lanes.
 - Detailed routing with more iterations on a design whose south-west is less crowded.
+- M7 straps under the M9 straps, so that the via stacks' M7 pads stay within the 640 nm width rule.
+- No cells, or a grid feed, in the strip of rows between the two column-window macros at the west edge.
+- Register arrays mapped to flops before synthesis, so that the rtl check pairs each flop with its RTL element.

@@ -6,7 +6,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Routed database of run P6 (`5_route.odb`; RTL of commit a1b6d16, flow of commit f42fc8e), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**. The first full pass (run P6) took the design from synthesis through the clock tree and detailed routing, but its final stage stopped before the GDS (ORFS's `deleteRoutingObstructions` cannot delete the obstructions that the L-shaped die creates, ODB-1111), and the whole `signoff run` has not yet been made on a routed database. Part of the sign-off ran on the routed database, with the results listed below as far as they came in. The RTL is frozen at the RTL of commit a1b6d16.
+The block is **not signed off**. The first full pass (run P6) took the design from synthesis through the clock tree, detailed routing (three bounded iterations), the final stage and the GDS, and the whole `signoff run` was made on its routed database (`6_final`, flow of commit 9ff7b22, RTL of commit a1b6d16). Every miss of that run stands in `signoff/pending` with its figure and cause, and in the list below. The RTL is frozen at the RTL of commit a1b6d16.
 
 ## Targets and results
 
@@ -19,8 +19,8 @@ Figures of run P6 are from the project's own checks on its routed database or fr
 | cancel reaches the patch-buffer read enables | the cycle after | holds in every run (assertion `sdu_cancel_check`) | bench, RTL a1b6d16 |
 | line and branch coverage | at least 90% each | 100% of 1,982 lines, 100% of 989 branches (4 points excluded with a reason) | `--only coverage`, RTL a1b6d16 |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `--only mutants`, RTL a1b6d16 |
-| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | WNS −9.2 ps, 8 of 59,908 endpoints, TNS −40.7 ps (`func`, SS, extracted) | P6, sign-off `slack` on `5_route.odb` |
-| hold at FF | 8 ps uncertainty, repaired with a 5 ps margin | WNS −42.1 ps, 1,046 endpoints, TNS −6.84 ns at FF; −36.2 ps at SS; the same in `shift` (scan inputs) | P6, sign-off `slack` on `5_route.odb` |
+| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | WNS −9.2 ps, 8 of 59,908 endpoints, TNS −40.7 ps (`func`, SS, extracted) | P6, whole sign-off on `6_final` |
+| hold | 8 ps uncertainty, repaired with a 5 ps margin | WNS −42.1 ps at FF (1,046 endpoints, TNS −6.84 ns), −36.4 ps at TT (317), −36.2 ps at SS (110); the same in `shift`; mostly scan inputs | P6, whole sign-off on `6_final` |
 | SRAM clock advance | 40 ps at FF (plan, DR-9) | 5 of 10 macros within 40 to 55 ps at FF and one 1.8 ps over; 4 short (+10.7 to +27.3 ps) | P6 tree stage |
 | utilization of the L-shaped core | 53% at the start | 53.04% at the floorplan; 55.68% after the tree and hold repair (routing adds no cell) routed | P6 |
 | outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 421.20 x 210.60 um, notch 140.40 x 105.30 um | P6 |
@@ -29,11 +29,14 @@ Figures of run P6 are from the project's own checks on its routed database or fr
 | routing layers | signals M1 to M7, M8 and M9 for power | signal wiring on M1 to M7 only, supply straps to M9; check passes on the routed database | P6 |
 | macros | the ten SRAM macros at full size, never turned | 11,842 um2; R0 and MY only, lane channels 32.41 um; check passes on the routed database | P6 |
 | cells | about 50,000 (estimate); size check at most 150,000 after synthesis | 176,141 after synthesis; 189,418 standard cells routed; sign-off counts 166,020 after synthesis without buffers and ties (size check open) routed | P6 |
-| scan | core and ring chains apart, none ending on a synchronizer; every chain shifts | 8 chains, 29,286 scan flops, check passes on the routed database; the gate-level shift simulation is not yet run on the routed netlist | P6 |
-| reset | no valid or ready output unknown after reset (four-state simulation) | passes on the placed netlist (run P3's flow); not yet run on the routed netlist | P6 |
-| detailed routing | no violation | 4,834 violations after three iterations (bounded), 405 of them shorts | P6 |
-| static IR drop | within 2.5% per rail | not run on the routed design | |
-| DRC, LVS | clean | not run on the routed design | |
+| scan | core and ring chains apart, none ending on a synchronizer; every chain shifts | 8 chains, 29,286 scan flops, check passes on the routed database; the gate-level shift simulation passes on the final netlist (`SCAN SHIFT PASS: 8 chains, 29286 flops`) | P6 |
+| reset | no valid or ready output unknown after reset (four-state simulation) | passes on the final netlist: 9 control outputs known from reset cycle 4 | P6 |
+| detailed routing | no violation | 4,834 violations in the router's count after three iterations (bounded); sign-off's routing check finds 3,671 in 31 rules, 402 of them shorts | P6 |
+| static IR drop | within 2.5% per rail | VDD 3.15% (22 mV) at one strip of two rows between the west column-window macros, 2.40% elsewhere; VSS within the limit | P6, whole sign-off |
+| DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
+| LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
+| RTL match | the final netlist matches the RTL | fails: 4,707 of 27,748 registers differ, names shifted by the synthesis of register arrays (see the open list); equivalence with the synthesized netlist and the gate-level bench pass | P6, whole sign-off |
+| port skew | registers at ports near their mean clock arrival | 3 of 1,205 port registers 49.7 ps late against 42.1 ps | P6, whole sign-off |
 | power with the workload's activity | reported | not run on the routed design | |
 
 Figures that rest on the fakeram views (macro timing, power) are estimates, because those views are abstract and typical only.
@@ -45,16 +48,20 @@ Closed (landed and passing):
 - the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`);
 - the full RTL at 16 lanes with all ten macros, frozen at the RTL of commit a1b6d16 (`doc/plan.rst`, section RTL freeze); the outline at freeze is W 421.20 um, H 210.60 um, notch 140.40 x 105.30 um, bounding box 88,704.7 um2;
 - the self-checking testbench with fourteen runs, all passing, line and branch coverage at 100%, and the mutant bars (`signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit a1b6d16, run at commit 52575f1);
-- constraints for `func` and `shift`, the flow from synthesis to GDS with a saved database per stage and content stamps, scan stitching, the SRAM clock taps after the tree, and the project's own checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`);
-- global routing without overflow (runs P5 and P6).
+- constraints for `func` and `shift`, the flow from synthesis to GDS with a saved database per stage and content stamps, scan stitching, the SRAM clock taps after the tree, a final stage that keeps the L-shaped die's own obstructions, and the project's own checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`);
+- global routing without overflow (runs P5 and P6);
+- the whole `signoff run` on the routed database of run P6, with every miss in `signoff/pending`; it passed the bench, coverage, mutants, gate-level simulation, equivalence with the synthesized netlist, structure, crossings, placement, grid, macros, power, parasitics, corners, SDC, constrained paths and exceptions;
+- the project's own checks on the routed design: utilization, Vt mix, pin edges, macros, routing layers and scan chains on the routed database, the gate-level scan shift simulation and the four-state reset simulation on the final netlist (run P6).
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
-- the final stage and GDS: ORFS's final report stops with `[ERROR ODB-1111] You cannot delete a system created obstruction` when it deletes routing obstructions before writing the DEF, since the polygon die brings obstructions of its own; `6_final.odb` is written, but no DEF, netlist or GDS (run P6);
-- the whole `signoff run` on the routed database: detailed routing of run P6 ended at 08:00 on its working day, too late for the whole run, so only some groups were run on `5_route.odb`: structure and placement pass, antenna is not applicable (the kit has no antenna rules), size stays open, and grid fails because the 506,134 supply pins of the fill cells were placed after the last `global_connect` (not a row of `signoff/pending`: the final report's own `global_connect` ties them in `6_final.odb`, which sign-off has not read yet, and the flow will tie them after fill); macros, parasitics, corners and crossings pass; slack is open (setup −9.2 ps at 8 endpoints, hold −42.1 ps at FF at 1,046, mostly scan inputs); electrical fails on 86 pins over the 0.32 ns slew limit, the worst 0.353 ns in the patch sequencer; the routing, clocks, SDC, constrained and exceptions checks had not reported when this was written. DRC, LVS, power, IR drop, gate-level simulation, equivalence, the RTL match, timing on extracted parasitics and the faults are still to be run on a routed database;
-- detailed routing was bounded to three iterations for this first pass and left 4,834 violations, 405 of them shorts, most in the south-west under the neighbor store; the router needs about 42 GB of memory, and a first iteration took about an hour at 8 threads and 35 minutes at 14 (run P6);
-- setup: 8 endpoints miss by up to 9.2 ps on the routed design (run P6); after the tree the worst was the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, whose clock pin is 220 ps up the tree (runs P5 and P6);
-- hold at FF on the routed design: −42.1 ps, TNS −6.84 ns over 1,046 endpoints, mostly scan inputs between flops on gated and free-running branches (run P6); repair on the routed database is the next step;
-- slew: 86 pins over the 0.32 ns limit at SS, the worst 0.353 ns on placement buffers of the patch sequencer (run P6);
+- detailed routing was bounded to three iterations for this first pass and left 4,834 violations in the router's count; sign-off's routing check finds 3,671 in 31 rules, 402 of them shorts, most in the south-west under the neighbor store, and LVS finds 200 shorts among them; the router needs 42 to 48 GB of memory, and a first iteration took about an hour at 8 threads and 35 minutes at 14 (run P6);
+- DRC: the M6-to-M9 via stacks of the grid leave M7 pads as wide as the 1.6 um M9 straps, against the 640 nm M7 width rule (683 markers on the 190 windows drawn); the grid needs M7 straps under the M9 ones (run P6);
+- static IR drop on VDD is 3.15% against 2.5% at one strip of two rows between the two column-window macros at the west edge, which reach the M5 straps only 25 um away; elsewhere it is at most 2.40% (run P6);
+- the RTL match fails because synthesis widens small register arrays before the flops are named, so that a flop's name can belong to another array element; mapping the arrays to flops before synthesis restored the RTL's names on a lane alone, and needs the next synthesis and layout (run P6);
+- setup: 8 endpoints miss by up to 9.2 ps in the neighbor store on the routed design (run P6); after the tree the worst was the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, whose clock pin is 220 ps up the tree (runs P5 and P6);
+- hold on the routed design: −42.1 ps at FF over 1,046 endpoints, mostly scan inputs between flops on tree branches far apart, which the repair after the tree leaves (run P6); the hold ECO on the routed database (`make eco`, `flow/eco_hold.tcl` and `flow/eco_route.tcl`) inserts delay cells by extracted timing and reroutes only the changed nets, and its detailed routing had not finished when this was written (run P8);
+- slew: 86 pins over the 0.32 ns limit at SS, the worst 0.353 ns on placement buffers of the patch sequencer and on the clock-gate test enables, all repaired in the ECO's first step (run P8, routing unfinished);
+- port skew: three port registers of the neighbor store 49.7 ps late against 42.1 ps (run P6);
 - the SRAM clock advance: four macros are short of 40 ps at FF, and the tap search that would move them does not yet settle (run P7);
 - the design synthesizes to 176,141 cells, three and a half times the requirements' estimate of 50,000 and above the size check's ceiling of 150,000 (1.5 times the locked 100,000); the documents' cell budget is corrected to the measured figure, and the size check stays open (`signoff/pending`); after the tree and hold repair the routed design holds about 190,000;
 - the temporal latency is exactly at its bound of 14 cycles, so no later change may add a cycle ahead of the first request;
@@ -73,7 +80,7 @@ is the continuous-integration command (`.ci/run` calls it). It checks the genera
 
     make all
 
-runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` then runs the whole sign-off. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing needs 42 to 48 GB of memory at 8 or 14 threads alike (run P6), so a 48 GB machine runs it alone, with some swap. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
+runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` then runs the whole sign-off. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing needs 42 to 48 GB of memory at 8 or 14 threads alike (run P6), so a 48 GB machine runs it alone, with some swap. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (hold and slew ECO on the routed database, before `make final`), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
 
 ## Layout of the repository
 

@@ -138,7 +138,11 @@ The final stage was rewritten as ``flow/final.tcl`` (commit 9ff7b22). It leaves 
     final: 0 routing obstructions deleted, 30 reserved for the outline kept
     [INFO] No orphan cells in the final layout
 
-The whole sign-off then ran on ``6_final`` (``signoff run signoff/teesta_sdu.toml -j 8 --record``, 2 h 30 min, out of the tree), with this commit's configuration and the pending rows of the time. Passed: lock, bench, design, structure, coverage, placement, gatesim (20 of 20 on the synthesized and the final netlist), equiv, power, mutants, grid, crossings, parasitics, corners, macros, exceptions, constrained, sdc, goals. Not applicable: rebuilt, frozen, antenna (the kit has no antenna rules), levels. Open or failed::
+The whole sign-off then ran on ``6_final`` (``signoff run signoff/teesta_sdu.toml -j 8 --record``, 2 h 57 min, out of the tree, sharing the machine with the ECO of run P8), with the configuration and pending rows of commit 9ff7b22. Passed: lock, bench, design, structure, coverage, placement, gatesim (20 of 20 on the synthesized and the final netlist), equiv, power (123.4 mW with the workload's activity), mutants, grid, crossings, parasitics, corners, macros, exceptions, constrained, sdc, goals, faults (11 of 11). Not applicable: rebuilt, frozen, antenna (the kit has no antenna rules), levels, record (its figures were written to ``runs/signoff.csv``). The verdict::
+
+    SIGNOFF FAIL teesta_sdu (not signed off): 20 passed; failed: rtl, routing, ir, drc, lvs, clocks; open: size, slack, electrical
+
+The six failed checks had no pending row when the run began; each has one now. The misses in detail::
 
     OPEN  size         fail cells: 1.6602e+05 cells (at most 1.5e+05), buffers and ties aside
     FAIL  lvs          fail shorts: 200 shorts: VDD to cand_mv[168] to cand_mv[83] to clknet_0_clk_regs, ...

@@ -6,7 +6,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Routed database of run P6 (`5_route.odb`; RTL of commit a1b6d16, flow of commit f42fc8e), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**. The first full pass (run P6) took the design from synthesis through the clock tree, detailed routing (three bounded iterations), the final stage and the GDS, and the whole `signoff run` was made on its routed database (`6_final`, flow of commit 9ff7b22, RTL of commit a1b6d16). Every miss of that run stands in `signoff/pending` with its figure and cause, and in the list below. The RTL is frozen at the RTL of commit a1b6d16.
+The block is **not signed off**. The first full pass (run P6) took the design from synthesis through the clock tree, detailed routing (three bounded iterations), the final stage and the GDS, and the whole `signoff run` was made on its routed database (`6_final`, flow of commit 9ff7b22, RTL of commit a1b6d16). Its verdict was SIGNOFF FAIL, with rtl, routing, ir, drc, lvs and clocks failed and size, slack and electrical open; every miss now stands in `signoff/pending` with its figure and cause, and in the list below. Its figures are in `runs/signoff.csv`. The RTL is frozen at the RTL of commit a1b6d16.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Figures of run P6 are from the project's own checks on its routed database or fr
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
 | RTL match | the final netlist matches the RTL | fails: 4,707 of 27,748 registers differ, names shifted by the synthesis of register arrays (see the open list); equivalence with the synthesized netlist and the gate-level bench pass | P6, whole sign-off |
 | port skew | registers at ports near their mean clock arrival | 3 of 1,205 port registers 49.7 ps late against 42.1 ps | P6, whole sign-off |
-| power with the workload's activity | reported | not run on the routed design | |
+| power with the workload's activity | reported | 123.4 mW (sign-off's `power`, SRAM power from their Liberty only) | P6, whole sign-off |
 
 Figures that rest on the fakeram views (macro timing, power) are estimates, because those views are abstract and typical only.
 

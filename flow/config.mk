@@ -24,6 +24,7 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonical.tcl
 
 # REPORTS
 # The stock metrics report takes minutes a stage at this size. Timing at

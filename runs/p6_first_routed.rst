@@ -167,7 +167,7 @@ Causes, as far as they were read:
 - The IR drop is one spot. All 124 supply pins over 2.5% lie in two rows squeezed between the two column-window macros at the west edge (x 1.1 to 10.3 um, y 164.4 to 165.0 um); those rows reach the M5 straps only east of the macros, about 25 um away, and the drop falls along them from 0.3% at x 29 um to 3.15% at the edge. Elsewhere the worst is 2.40%. The floorplan should keep cells out of such a strip, or the grid should feed it.
 - Hold and slew are the figures of the partial run above; both are answered by the hold ECO on the routed database (run P8).
 - Port skew: three port registers of the neighbor store sit on leaves 50 ps later than the mean.
-- rtl: the proof pairs 27,748 registers and finds 4,707 whose next state differs, mostly interpolator pipeline registers (``vertical_part_q``, ``live_tap``, ``window``) and temporal-scaler products, while 2,100 RTL and 1,996 netlist registers find no partner; the final netlist is proved equal to the synthesized one (equiv) and passes the bench (gatesim). The check pairs registers by name. Synthesis reads small register arrays as memories and widens them before the flops are named (``Widening base width of memory live_tap ... by factor 4``, and the same for ``save_q``, ``vertical_part_q``, ``window``, the temporal scaler's ``c1_x`` and the channels' ``slot_of``), so a flop's name can belong to another element: the netlist's ``live_tap[1][0]`` computes ``pick_live[0] & column[64] | pick_live[1] & column[48]``, which is the RTL's ``live_tap[4][0]``. Paired by their next-state functions in a random simulation of 1,024 to 4,096 patterns (not a proof), all 213 flops of a lane, 2,782 of the temporal scaler and 334 of the cost unit match an RTL register; the rest of the differences follow from registers that read mis-paired ones, and the interpolator and channels were not checked this way. The two copies of the hypothesis-1 clock gate on the SRAM clock taps share the gate's enable and test-enable nets, so the patch buffers' clock pins differ only in name. Mapping the arrays to single flops before synthesis (``memory_collect``, ``memory_map`` in the canonicalize hook) gave the RTL's names on a lane alone; it needs a new synthesis and layout.
+- rtl: the proof pairs 27,748 registers and finds 4,707 whose next state differs, mostly interpolator pipeline registers (``vertical_part_q``, ``live_tap``, ``window``) and temporal-scaler products, while 2,100 RTL and 1,996 netlist registers find no partner; the final netlist is proved equal to the synthesized one (equiv) and passes the bench (gatesim). The check pairs registers by name. Synthesis reads small register arrays as memories and widens them before the flops are named (``Widening base width of memory live_tap ... by factor 4``, and the same for ``save_q``, ``vertical_part_q``, ``window``, the temporal scaler's ``c1_x`` and the channels' ``slot_of``), so a flop's name can belong to another element: the netlist's ``live_tap[1][0]`` computes ``pick_live[0] & column[64] | pick_live[1] & column[48]``, which is the RTL's ``live_tap[4][0]``. Paired by their next-state functions in a random simulation of 1,024 to 4,096 patterns (not a proof), all 213 flops of a lane, 2,782 of the temporal scaler and 334 of the cost unit match an RTL register; the rest of the differences follow from registers that read mis-paired ones, and the interpolator and channels were not checked this way. The two copies of the hypothesis-1 clock gate on the SRAM clock taps share the gate's enable and test-enable nets, so the patch buffers' clock pins differ only in name. Mapping the arrays to single flops before synthesis (``memory_collect``, ``memory_map`` in the canonicalize hook, ``flow/synth_canonical.tcl``) gave the RTL's names on a lane alone. A whole synthesis with it, made in a separate build folder, gave every lane's ``live_tap[0..7][0..15]`` as in the RTL, 177,454 cells against 176,141 and 35,935 um2 against 35,823 um2 (+0.3%); the floorplan script, run on that netlist, derived the same outline and macro places (26,491 um2 of cells with scan flops against 26,379, utilization 53.2%). The hook is in the flow from then on; runs P6 and P8 were built before it, and the rtl check is still to be run on a layout made with it.
 
 The project's own checks on ``6_final.odb`` give the same lines as on ``5_route.odb`` above and pass (utilization 53.04% at the floorplan, SLVT 14.3%, pins 324/258/285/196, macros, signal wiring on M1 to M7, 29,286 scan flops on 8 chains). On the final netlist, run beside it::
 
@@ -182,4 +182,4 @@ Fixes for the next pass
 - Detailed routing with more iterations on a design whose south-west is less crowded.
 - M7 straps under the M9 straps, so that the via stacks' M7 pads stay within the 640 nm width rule.
 - No cells, or a grid feed, in the strip of rows between the two column-window macros at the west edge.
-- Register arrays mapped to flops before synthesis, so that the rtl check pairs each flop with its RTL element.
+- Register arrays mapped to flops before synthesis, so that the rtl check pairs each flop with its RTL element (in the flow, not yet laid out).

@@ -57,7 +57,7 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - detailed routing was bounded to three iterations for this first pass and left 4,834 violations in the router's count; sign-off's routing check finds 3,671 in 31 rules, 402 of them shorts, most in the south-west under the neighbor store, and LVS finds 200 shorts among them; the router needs 42 to 48 GB of memory, and a first iteration took about an hour at 8 threads and 35 minutes at 14 (run P6);
 - DRC: the M6-to-M9 via stacks of the grid leave M7 pads as wide as the 1.6 um M9 straps, against the 640 nm M7 width rule (683 markers on the 190 windows drawn); the grid needs M7 straps under the M9 ones (run P6);
 - static IR drop on VDD is 3.15% against 2.5% at one strip of two rows between the two column-window macros at the west edge, which reach the M5 straps only 25 um away; elsewhere it is at most 2.40% (run P6);
-- the RTL match fails because synthesis widens small register arrays before the flops are named, so that a flop's name can belong to another array element; mapping the arrays to flops before synthesis restored the RTL's names on a lane alone, and needs the next synthesis and layout (run P6);
+- the RTL match fails because synthesis widened small register arrays before the flops were named, so that a flop's name can belong to another array element (run P6); the flow now maps the arrays to flops first (`flow/synth_canonical.tcl`), which gives the RTL's names with the same outline and 0.3% more cell area, but no layout has been made with it yet, so `make` now builds a netlist that differs from the one of runs P6 and P8 in flop names and by 1,313 cells;
 - setup: 8 endpoints miss by up to 9.2 ps in the neighbor store on the routed design (run P6); after the tree the worst was the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, whose clock pin is 220 ps up the tree (runs P5 and P6);
 - hold on the routed design: −42.1 ps at FF over 1,046 endpoints, mostly scan inputs between flops on tree branches far apart, which the repair after the tree leaves (run P6); the hold ECO on the routed database (`make eco`, `flow/eco_hold.tcl` and `flow/eco_route.tcl`) inserts delay cells by extracted timing and reroutes only the changed nets, and its detailed routing had not finished when this was written (run P8);
 - slew: 86 pins over the 0.32 ns limit at SS, the worst 0.353 ns on placement buffers of the patch sequencer and on the clock-gate test enables, all repaired in the ECO's first step (run P8, routing unfinished);

@@ -68,7 +68,7 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the interpolator is laid out for `LANES` = 16 only, so the workload cannot be measured at 12 lanes (the plan's arithmetic rules 12 out at 8,400 tile cycles);
 - the stores' immediate assertions fire before reset has acted when the bench starts from random register values with some seeds; they judge nothing after reset, and gate-level runs carry no assertions;
 - the scan enable is a chain of about 70 buffers with about 2.2 ns of insertion (run P4), which the 10 ns shift period allows;
-- continuous integration takes about an hour against the 20 minutes aimed at.
+- continuous integration takes about 50 minutes against the 20 minutes aimed at.
 
 ## Running it
 
@@ -76,7 +76,7 @@ The project needs the `signoff` command installed on the machine (the project's 
 
     make test
 
-is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model, runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement, the project's floorplan and scan checks, and `signoff run --early` on the placed database. A run from a clean clone took 67 minutes on eight cores before coverage was added (commit 0d8063c), far over the 20 minutes we aim at: synthesis (15 minutes) and timing-driven global placement (21 minutes) of about 176,000 cells take most of it, the mutants 9 minutes and coverage 1. Shortening it is open.
+is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model, runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement, the project's floorplan and scan checks, and `signoff run --early` on the placed database. A run from a clean clone took 67 minutes on eight cores before coverage was added (commit 0d8063c), and the continuous-integration run of commit eb9817f took 50 minutes (2,992 s), far over the 20 minutes we aim at: synthesis (15 minutes) and timing-driven global placement (21 minutes) of about 176,000 cells take most of it, the mutants 9 minutes and coverage 1. Shortening it is open.
 
     make all
 

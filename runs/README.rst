@@ -13,5 +13,5 @@ P4    a1b6d16    global route −0.3      −0.7          −36.9      not read 
 P5    a1b6d16    global route −28.0     −28.2         −35.2      0          n/a   28,171 um2   whole flow from synthesis; stopped in the slow hold repair after global routing; record ``p5_first_full_pass.rst``
 P6    a1b6d16    GDS          −9.2      −40.7         −42.1      0          3,671 28,314 um2   tree stage again with pin taps and hold buffers, routing (three iterations), final stage of our own and GDS, whole sign-off; DRC is sign-off's routing count (the router's: 4,834); record ``p6_first_routed.rst``
 P7    a1b6d16    tree stage   −27.8     −30.2         −33.5      not run    n/a   28,348 um2   tap-search trial on P5's placement, not adopted; record ``p7_tap_search.rst``
-P8    a1b6d16    ECO edits    not read  not read      −20.4      n/a        n/a   not read     hold and slew ECO on P6's routed database, 2,075 delay cells, hold before routing with the new nets unwired; routing unfinished; record ``p8_hold_eco.rst``
+P8    a1b6d16    ECO edits    not read  not read      −20.4      n/a        n/a   not read     hold and slew ECO on P6's routed database, 2,075 delay cells, hold with the new nets unwired; its detailed routing outgrew the machine's memory and was stopped; record ``p8_hold_eco.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================

@@ -37,9 +37,16 @@ The router's memory does not follow the number of changed nets. In its first ECO
 
     Out of memory: Killed process 3928 (openroad.bin) total-vm:58212972kB, anon-rss:45680464kB
 
-The routing now runs in its own session, with a second swap file on the machine (not part of the project), and ends after its iteration 1 (``ECO_ROUTE_END_ITERATION``).
+The routing was then run in its own session, with a second swap file of 16 GB on the machine (not part of the project), to end after its iteration 1 (``ECO_ROUTE_END_ITERATION``). Alone on the machine at 14 threads, it took 7 minutes for pin access and reached 10% of iteration 0 in 4 minutes at 36 GB::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:04:03, memory = 36365.27 (MB).
+
+Five minutes later it held 47 GB resident and 21 GB in swap, and the processors stood 90% idle while it paged. It was stopped there, since at that pace the two iterations would not have ended within the working session.
 
 Result
 ------
 
-Detailed routing of the ECO had not finished when this record was written. Hold, slew and the routing counts after the ECO are still to be read from sign-off.
+The ECO did not reach a routed database: the edits and the incremental global routing are done (``5_5_eco_edit.odb``), detailed routing is not. Its router needs more than the machine's 47 GB for this design, as the first routing nearly did (48.9 GB at its peak, 15.6 GB of it in swap). Hold, slew and the routing counts after the ECO remain unmeasured.
+
+The hold endpoints and their repair are known from the edit step, so the next pass inserts these cells before routing, in the tree stage or after global routing, where the first detailed routing places them with everything else.

@@ -59,8 +59,8 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - static IR drop on VDD is 3.15% against 2.5% at one strip of two rows between the two column-window macros at the west edge, which reach the M5 straps only 25 um away; elsewhere it is at most 2.40% (run P6);
 - the RTL match fails because synthesis widened small register arrays before the flops were named, so that a flop's name can belong to another array element (run P6); the flow now maps the arrays to flops first (`flow/synth_canonical.tcl`), which gives the RTL's names with the same outline and 0.3% more cell area, but no layout has been made with it yet, so `make` now builds a netlist that differs from the one of runs P6 and P8 in flop names and by 1,313 cells;
 - setup: 8 endpoints miss by up to 9.2 ps in the neighbor store on the routed design (run P6); after the tree the worst was the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, whose clock pin is 220 ps up the tree (runs P5 and P6);
-- hold on the routed design: −42.1 ps at FF over 1,046 endpoints, mostly scan inputs between flops on tree branches far apart, which the repair after the tree leaves (run P6); the hold ECO on the routed database (`make eco`, `flow/eco_hold.tcl` and `flow/eco_route.tcl`) inserts delay cells by extracted timing and reroutes only the changed nets, and its detailed routing had not finished when this was written (run P8);
-- slew: 86 pins over the 0.32 ns limit at SS, the worst 0.353 ns on placement buffers of the patch sequencer and on the clock-gate test enables, all repaired in the ECO's first step (run P8, routing unfinished);
+- hold on the routed design: −42.1 ps at FF over 1,046 endpoints, mostly scan inputs between flops on tree branches far apart, which the repair after the tree leaves (run P6); the hold ECO on the routed database (`make eco`, `flow/eco_hold.tcl` and `flow/eco_route.tcl`) inserts delay cells by extracted timing (2,075, leaving 17 endpoints whose setup slack has no room, worst −20.4 ps before routing), but its detailed routing passes over the whole die and outgrew the machine's 47 GB, so it was stopped (run P8); the next pass puts these cells in before routing;
+- slew: 86 pins over the 0.32 ns limit at SS, the worst 0.353 ns on placement buffers of the patch sequencer and on the clock-gate test enables; the ECO's first step repaired their ten nets (run P8), which was not routed;
 - port skew: three port registers of the neighbor store 49.7 ps late against 42.1 ps (run P6);
 - the SRAM clock advance: four macros are short of 40 ps at FF, and the tap search that would move them does not yet settle (run P7);
 - the design synthesizes to 176,141 cells, three and a half times the requirements' estimate of 50,000 and above the size check's ceiling of 150,000 (1.5 times the locked 100,000); the documents' cell budget is corrected to the measured figure, and the size check stays open (`signoff/pending`); after the tree and hold repair the routed design holds about 190,000;

@@ -33,11 +33,11 @@ The 17 endpoints left are data inputs of the patch channels' entry registers (``
 Detailed routing
 ----------------
 
-The router's memory does not follow the number of changed nets. In its first ECO iteration it passes over the whole die, and it held about 45 GB by 10% of it, as the first routing did. Three attempts ran while the whole sign-off of P6 shared the machine: the first (8 threads, routing still inside ``flow/eco_hold.tcl``) and the third (14 threads) were killed by the kernel for want of memory at 10% of iteration 0, and the second was stopped by hand at 30 GB to keep the sign-off run alive::
+The router's memory does not follow the number of changed nets. In its first ECO iteration it passes over the whole die, and it held about 45 GB by 10% of it, as the first routing did. Three attempts ran while the whole sign-off of P6 shared the machine: the first (8 threads, routing still inside ``flow/eco_hold.tcl``) and the third (14 threads, in ``flow/eco_route.tcl`` as all later ones) were killed by the kernel for want of memory at 10% of iteration 0, and the second (10 threads) was stopped by hand at 30 GB to keep the sign-off run alive::
 
     Out of memory: Killed process 3928 (openroad.bin) total-vm:58212972kB, anon-rss:45680464kB
 
-The routing was then run in its own session, with a second swap file of 16 GB on the machine (not part of the project), to end after its iteration 1 (``ECO_ROUTE_END_ITERATION``). Alone on the machine at 14 threads, it took 7 minutes for pin access and reached 10% of iteration 0 in 4 minutes at 36 GB::
+A fourth attempt had a second swap file of 16 GB on the machine (not part of the project) and was set to end after its iteration 1 (``ECO_ROUTE_END_ITERATION``). Alone on the machine after the first minutes, at 14 threads, it took 7 minutes for pin access and reached 10% of iteration 0 in 4 minutes at 36 GB::
 
     Completing 10% with 0 violations.
     elapsed time = 00:04:03, memory = 36365.27 (MB).

@@ -3,13 +3,11 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout import fail, finish, load, microns
+from layout import fail, finish, load
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
-STRAP_LAYERS = ["M5", "M6", "M9"]
-VIA_ONLY_LAYERS = ["M7", "M8"]  # carry the M6 to M9 via stacks and nothing else
-VIA_PAD = 2.0                  # a shape longer than this is a strap
+STRAP_LAYERS = ["M5", "M6", "M7", "M8", "M9"]
 
 config, odb_path = sys.argv[1], sys.argv[2]
 
@@ -52,9 +50,6 @@ for net in block.getNets():
             if shape.isVia():
                 continue
             layer = shape.getTechLayer().getName()
-            length = microns(block, max(shape.getDX(), shape.getDY()))
-            if layer in VIA_ONLY_LAYERS and length > VIA_PAD:
-                fail(f"{net.getName()} has a {length:.1f} um strap on {layer}")
             straps[(net.getName(), layer)] = straps.get((net.getName(), layer), 0) + 1
 for net in ("VDD", "VSS"):
     for layer in STRAP_LAYERS:

@@ -1,6 +1,8 @@
 BUILD ?= build
 NUM_CORES ?= 4
 TOP ?= teesta_sdu
+# The final stage reads the routed database; 5_5_eco after the hold ECO.
+FINAL_INPUT ?= 5_route
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -29,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
 
-.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff check-floorplan check-flow timing-place ci-flow early clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff check-floorplan check-flow timing-place timing-grt ci-flow early clean-flow FORCE
 all: final check-final
 
 # STAGE STAMPS
@@ -56,7 +58,7 @@ GRT_SETTINGS = CORNERS LAYER_PARASITICS_FILE FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL 
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
 	GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR DONT_USE_CELLS
 ROUTE_SETTINGS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
-ECO_SETTINGS = CORNERS HOLD_SLACK_MARGIN DONT_USE_CELLS
+ECO_SETTINGS = CORNERS ECO_HOLD_MARGIN DONT_USE_CELLS
 FINAL_SETTINGS = LAYER_PARASITICS_FILE GDS_ALLOW_EMPTY GDS_FILES FILL_CELLS
 
 $(STAMPS)/synth.sha: FORCE
@@ -75,7 +77,7 @@ $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,cts,$(CTS_SETTINGS),$(RESULTS)/3_place.odb constraints/func.sdc \
-		flow/cts_pre.tcl flow/cts_post.tcl flow/set_rc.tcl)
+		flow/cts_pre.tcl flow/cts_post.tcl flow/hold_cells.tcl flow/gated_trees.tcl flow/set_rc.tcl)
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,grt,$(GRT_SETTINGS),$(RESULTS)/4_cts.odb constraints/func.sdc flow/set_rc.tcl)
@@ -89,8 +91,8 @@ $(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
 $(STAMPS)/eco_route.sha: $(RESULTS)/5_5_eco_edit.odb FORCE
 	$(call stamp,eco_route,ECO_ROUTE_END_ITERATION,$(RESULTS)/5_5_eco_edit.odb flow/eco_route.tcl)
 
-$(STAMPS)/final.sha: $(RESULTS)/5_5_eco.odb FORCE
-	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/5_5_eco.odb constraints/func.sdc flow/set_rc.tcl \
+$(STAMPS)/final.sha: $(RESULTS)/$(FINAL_INPUT).odb FORCE
+	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/$(FINAL_INPUT).odb constraints/func.sdc flow/set_rc.tcl \
 		flow/final.tcl)
 
 # SYNTHESIS
@@ -171,10 +173,11 @@ $(RESULTS)/5_5_eco.odb: $(STAMPS)/eco_route.sha
 final: $(RESULTS)/6_final.gds
 
 # The platform's final report is replaced by flow/final.tcl, which keeps the
-# obstructions that hold the outline's notch.
+# obstructions that hold the outline's notch. It reads the routed database,
+# or with FINAL_INPUT=5_5_eco the database of the hold ECO.
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(call tree_sdc,5_route.sdc)
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report run
+	SDU_FINAL_INPUT=$(FINAL_INPUT) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report run
 	$(call tree_sdc,6_final.sdc)
 	$(ORFS) do-gds
 
@@ -224,6 +227,9 @@ check-flow:
 
 timing-place:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing run
+
+timing-grt:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/grt_timing.tcl RUN_LOG_NAME_STEM=5_1_grt_timing run
 
 early:
 	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out $(WORK)/signoff_early

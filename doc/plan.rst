@@ -109,6 +109,8 @@ The synchronized core reset is ORed into the enable of every functional clock ga
 
 The SRAM clock pins are tapped ahead of the register clock tree, as derived under `SRAM clock advance`_.
 
+The neighbor store has one clock gate for each of its 64 entries, and each entry's 62 registers lie across the whole bit-sliced store, so every gate gets the same subtree. The tree builder moves each gate to the centroid of its registers, which stacks the 64 gates and their 64 subtrees on the same spots, and global routing then overflowed there (runs P3 and P9). After the tree each such gate is moved with its whole subtree by an offset of its own, up to about 6 um, before timing repair. Hold is repaired after the tree at both corners with a 15 ps margin over the 8 ps of hold uncertainty, and a delay cell goes in front of each endpoint that the repair leaves, where its setup slack allows.
+
 Resets
 ~~~~~~
 
@@ -202,9 +204,9 @@ Power grid and taps
 ~~~~~~~~~~~~~~~~~~~
 
 - M1 and M2 rails along the rows, M5 and M6 straps over the whole core, macros included.
-- M8 and M9 straps, with the block's power pins on M9.
-- M7 carries only the stacked vias from M6 to M8, so that it stays free for signals. Signals route on M1 to M7.
+- M7 straps of 0.544 um under the M9 straps, M8 straps across them, and M9 straps, with the block's power pins on M9. The M7 straps take about a tenth of M7's tracks. Without them, the via stacks from M6 to M9 left M7 pads as wide as the 1.6 um M9 straps, against M7's 640 nm width limit (run P6). Signals route on M1 to M7.
 - The macros' M4 power stripes are reached from the M5 straps that cross them.
+- Rows are cut 1.08 um beside a macro and 1.62 um above and below it, so that no row is left between the stacked column windows, 3.36 um apart. Rows left there reached the M5 straps only east of the windows, and their cells dropped 3.15% of VDD (run P6).
 - Every row, including the short rows beside macros, keeps a tap cell within 30 um, the ASAP7 tap distance.
 
 Vt

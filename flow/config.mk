@@ -43,7 +43,11 @@ FLOORPLAN_PLAN ?= $(OBJECTS_DIR)/plan/floorplan.mk
 -include $(FLOORPLAN_PLAN)
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# Six rows above and below a macro: the stacked column windows stand 3.36 um
+# apart, and with 1.08 um the rows left between their halos reached the
+# grid's M5 straps only east of the windows, where their cells dropped 3.15%
+# of VDD (run P6).
+export MACRO_ROWS_HALO_Y = 1.62
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
@@ -65,13 +69,20 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SDU_FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SDU_HOLD_CELLS_TCL = $(PROJECT_DIR)/flow/hold_cells.tcl
+export SDU_GATED_TREES_TCL = $(PROJECT_DIR)/flow/gated_trees.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # REPAIR MARGINS (ps)
-# Hold is repaired at both corners with 5 ps beyond the SDC's 8 ps of hold
-# uncertainty. Setup is repaired to zero.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired after the tree at both corners with 15 ps beyond the
+# SDC's 8 ps of hold uncertainty, on placement parasitics. With 5 ps, the
+# routed design of run P6 read 1,046 endpoints below zero at FF in the
+# sign-off's extraction (TNS -6.84 ns, about 6.5 ps each, the worst 8.5 ps
+# below the tree stage's figure). The hold ECO, which times the extracted
+# wires, keeps 5 ps. Setup is repaired to zero.
+export HOLD_SLACK_MARGIN = 15
+export ECO_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE
@@ -98,5 +109,7 @@ export DETAILED_ROUTE_END_ITERATION = 2
 # HOLD ECO
 # Detailed routing after the hold ECO ends after its iteration 1. An ECO
 # iteration passes over the whole die as a first one does, at the same
-# memory, so that two took about an hour and a half at 14 threads.
+# memory: the one attempt alone on the machine held 47 GB with 21 GB in
+# swap ten minutes in and was stopped unfinished (run P8), so its time is
+# not known.
 export ECO_ROUTE_END_ITERATION = 1

@@ -24,6 +24,13 @@ if {![info exists ::sram_clock_pins]} {
   close $list_file
 }
 
+# Gates that the tree builder stacked on one spot, with their subtrees,
+# each get an offset of their own (flow/gated_trees.tcl).
+source $::env(SDU_GATED_TREES_TCL)
+lassign [spread_gated_trees] gates cells
+puts "cts_post: $gates clock gates offset with their subtrees, $cells cells moved"
+detailed_placement
+
 set ::scan_en_free 1
 set ::clock_tree_built 1
 if {![info exists ::env(SDU_FUNC_SDC)]} { error "cts_post: SDU_FUNC_SDC is not set" }
@@ -259,6 +266,15 @@ report_tns -digits 1
 # HB2xp67 to HB4xp67 give more delay for their area.
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_repaired.odb
+
+# The repair stops with endpoints left (RSZ-0064), most of them scan inputs
+# between distant branches of the tree (runs P5, P6 and P9). Those still
+# below the margin get delay cells of their own.
+source $::env(SDU_HOLD_CELLS_TCL)
+lassign [insert_hold_cells tree_hold $::env(HOLD_SLACK_MARGIN) 100 50 6] count left
+puts "cts_post: $count hold cells inserted, [dict size $left] endpoints left"
+dict for {name reason} $left { puts "cts_post: hold left at $name ($reason)" }
 
 detailed_placement
 check_placement -verbose

@@ -16,7 +16,7 @@
 #      routed again by incremental global routing; flow/eco_route.tcl then
 #      routes them in detail.
 #
-# The target is the flow's hold margin (HOLD_SLACK_MARGIN, in ps) on top of
+# The target is the ECO's hold margin (ECO_HOLD_MARGIN, in ps) on top of
 # the SDC's hold uncertainty. Setup is not repaired here.
 #
 # Environment: the platform flow's run target; ECO_STOP_BEFORE_ROUTE=1 ends
@@ -46,7 +46,7 @@ set block [ord::get_db_block]
 set delay_cell HB4xp67_ASAP7_75t_L
 set small_cell BUFx2_ASAP7_75t_L
 # Times are in the SDC's unit, ps.
-set target $::env(HOLD_SLACK_MARGIN)
+set target $::env(ECO_HOLD_MARGIN)
 # A cell is put in front of a pin only if that pin's setup slack at both
 # corners is above its guard, which is meant to cover the cell's delay at SS
 # with room to spare; setup after the ECO is reported at the end.

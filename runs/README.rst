@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow. Slack is in ps at SS (setup) and FF (hold): with placement parasitics and ideal clocks for a run that stopped at placement, with placement parasitics and the built tree after the tree stage, and from the sign-off's extracted parasitics for a routed run. Area is the standard-cell area without taps. P4 ran on a machine that was shut down, and only the figures read from its logs while it ran are kept.
+One row per run of the flow. Slack is in ps at SS (setup) and FF (hold): with placement parasitics and ideal clocks for a run that stopped at placement, with placement parasitics and the built tree after the tree stage, with the global routes' parasitics for runs P9 and P10 (``make timing-grt``, the worst over both corners), and from the sign-off's extracted parasitics for a routed run. Area is the standard-cell area without taps. P4 ran on a machine that was shut down, and only the figures read from its logs while it ran are kept.
 
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 run   RTL        stage        WNS       TNS           hold WNS   overflow   DRC   cell area    note
@@ -14,4 +14,6 @@ P5    a1b6d16    global route −28.0     −28.2         −35.2      0        
 P6    a1b6d16    GDS          −9.2      −40.7         −42.1      0          3,671 28,314 um2   tree stage again with pin taps and hold buffers, routing (three iterations), final stage of our own and GDS, whole sign-off; DRC is sign-off's routing count (the router's: 4,834); record ``p6_first_routed.rst``
 P7    a1b6d16    tree stage   −27.8     −30.2         −33.5      not run    n/a   28,348 um2   tap-search trial on P5's placement, not adopted; record ``p7_tap_search.rst``
 P8    a1b6d16    ECO edits    not read  not read      −20.4      n/a        n/a   not read     hold and slew ECO on P6's routed database, 2,075 delay cells, hold with the new nets unwired; its detailed routing outgrew the machine's memory and was stopped; record ``p8_hold_eco.rst``
+P9    a1b6d16    global route −21.7     −658.4        +4.3       0          n/a   29,143 um2   next-pass trial before the state-encoding fix: M7 and M8 straps, rows cut 1.62 um, hold to 15 ps with delay cells; RTL match 64 registers off at placement; detailed routing stopped at 20% of its first iteration (43 GB); record ``p9_next_pass_trial.rst``
+P10   a1b6d16    global route −68.4     −4,294.1      −8.8       0          n/a   29,206 um2   the next pass from synthesis with no register re-encoded and the stacked clock gates offset with their subtrees; RTL match passes on the placed database; global routing in two extra iterations, but setup and hold worse than P9; record ``p10_next_pass.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================

@@ -108,6 +108,27 @@ The two worst paths in full (``report_checks -format full_clock_expanded`` on th
 - Setup, SS: ``u_back/u_patch_seq/main_switch`` to ``u_back/u_interp/g_group[0].window[5][11]``. The launch clock comes down the free-running register tree, after twelve balancing buffers (``delaybuf_61_clk`` to ``delaybuf_72_clk``, 25 ps each), at 765.7 ps; the capture clock comes through the lanes' gate and lane group 0's window gate and their subtrees at 608.3 ps (1,450.0 − 841.7), so the clock takes 157 ps from the path. The data then spends 214.3 ps on a placement buffer driving 87 loads (82.3 fF) and 131.7 ps on a BUFx3 stage before it.
 - Hold, FF: ``g_entry[14].value[37]`` to the scan input of ``g_entry[22].value[37]`` in the neighbor store, through one delay cell (``hold23759``, 36.6 ps). The two entries' gates hang on different chains of balancing buffers off the register tree (``delaybuf_45`` to ``_60`` and ``delaybuf_30`` to ``_44``); the launch clock reaches its register at 446.9 ps and the check requires 522.3 ps.
 
-These paths were read, not yet repaired. The questions for the next run are whether the offsets changed the wires between the gates and the balancing chains that feed them, which the tree stage timed with placement parasitics only, and why the tree builder balances the gated back-end subtrees 157 ps short of the register tree.
+The same two paths timed on the tree stage's database with placement parasitics (``4_cts.odb``, ``estimate_parasitics -placement``) and on the globally routed one, by the same script:
+
+=========================================== ============ ============
+setup path, SS                              tree stage   global route
+=========================================== ============ ============
+launch clock at ``main_switch``             742.2 ps     765.7 ps
+data arrival at ``window[5][11]/D``         1,346.1 ps   1,484.8 ps
+capture clock at ``window[5][11]``          1,421.4 ps   1,450.0 ps
+slack                                       +42.1 ps     −68.4 ps
+=========================================== ============ ============
+
+=========================================== ============ ============
+hold path, FF                               tree stage   global route
+=========================================== ============ ============
+clock at the launch gate ``g_entry[14]``    389.0 ps     401.4 ps
+launch clock at ``g_entry[14].value[37]``   434.2 ps     446.9 ps
+clock at the capture gate ``g_entry[22]``   429.3 ps     461.7 ps
+capture clock at ``g_entry[22].value[37]``  480.3 ps     519.2 ps
+slack                                       +18.0 ps     −8.8 ps
+=========================================== ============ ============
+
+The setup path lost its margin in the data, not in the clock: the data took 603.9 ps after the launch clock with placement parasitics and 719.1 ps with the global routes', 115 ps more, almost all on the net of 87 loads that the placement buffer ``u_back/u_interp/place16515`` (BUFx10) drives: its stage grew from 169.6 to 214.3 ps, and the NAND2 that the net feeds from 67.1 to 132.7 ps. The hold path lost it in the capture clock, which reaches the capture gate 32.4 ps later with the global routes, against 12.4 ps later for the launch gate: the wires to the offset gates of the neighbor store came out longer than placement estimated. These paths were read, not yet repaired; whether the offsets themselves lengthened those clock wires, and why the tree builder balances the gated back-end subtrees so far short of the register tree, are not yet known.
 
 Not reached: detailed routing, fill, GDS, sign-off.

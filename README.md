@@ -59,11 +59,11 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the next pass has not been routed in detail: in run P9 the router held 43 GB at 20% of its first iteration, with 0.4 GB of the machine free and the swap not yet in use, and was stopped so that run P10 could reach global routing; the router's memory rises with its progress through the first iteration (6.7 GB before it, 26.7 GB at 10%), for a cause not yet found;
 - timing of the next pass at global routing (run P10): setup −68.4 ps (TNS −4.29 ns) at interpolator window registers of lane group 0 and hold −8.8 ps (TNS −130 ps) at neighbor-store entry registers behind the clock gates that were offset with their subtrees, both worse than the tree stage's figures on placement parasitics (−14.1 and +13.6 ps) and than run P9 without the offsets (−21.7 and +4.3 ps); the offsets cut global routing's extra iterations from nine to two, and the rule also offset eight gates of the back end, which run P9's congestion report did not name; the worst paths are in the P10 record;
 - detailed routing was bounded to three iterations for this first pass and left 4,834 violations in the router's count; sign-off's routing check finds 3,671 in 31 rules, 402 of them shorts, most in the south-west under the neighbor store, and LVS finds 200 shorts among them; the router needs 42 to 48 GB of memory, and a first iteration took about an hour at 8 threads and 35 minutes at 14 (run P6);
-- DRC: the M6-to-M9 via stacks of the grid leave M7 pads as wide as the 1.6 um M9 straps, against the 640 nm M7 width rule (683 markers on the 190 windows drawn); the grid needs M7 straps under the M9 ones (run P6);; the grid now has 0.544 um M7 straps under the M9 straps and 1.6 um M8 straps across them, with the via cut pitch given from M6 to M9 (runs P9 and P10), which sign-off's DRC has not yet read
-- static IR drop on VDD is 3.15% against 2.5% at one strip of two rows between the two column-window macros at the west edge, which reach the M5 straps only 25 um away; elsewhere it is at most 2.40% (run P6);; rows are now cut 1.62 um above and below each macro, so that no row is left between the two windows (runs P9 and P10); the IR check needs a routed database (at placement it stops: `extraction found no routed net`), so the fix is not yet measured
+- DRC: the M6-to-M9 via stacks of the grid leave M7 pads as wide as the 1.6 um M9 straps, against the 640 nm M7 width rule (683 markers on the 190 windows drawn); the grid needs M7 straps under the M9 ones (run P6); the grid now has 0.544 um M7 straps under the M9 straps and 1.6 um M8 straps across them, with the via cut pitch given from M6 to M9 (runs P9 and P10), which sign-off's DRC has not yet read
+- static IR drop on VDD is 3.15% against 2.5% at one strip of two rows between the two column-window macros at the west edge, which reach the M5 straps only 25 um away; elsewhere it is at most 2.40% (run P6); rows are now cut 1.62 um above and below each macro, so that no row is left between the two windows (runs P9 and P10); the IR check needs a routed database (at placement it stops: `extraction found no routed net`), so the fix is not yet measured
 - the RTL match failed on the routed design of run P6 because synthesis widened small register arrays before the flops were named, so that a flop's name could belong to another array element; with the arrays mapped to flops first (`flow/synth_canonical.tcl`), the placed database of run P9 still had 64 differing registers in the neighbor store, where synthesis had recoded the seven-value `r1_source` one-hot as a state machine; with no register re-encoded (`fsm_encoding "none"` on every wire), the check passes every item on the synthesized and on the placed database of run P10 (29,389 of 29,627 registers proved, 238 on 20,000 random cycles), and its pending row is gone; it has not yet run on a routed database of this flow
-- setup: 8 endpoints miss by up to 9.2 ps in the neighbor store on the routed design (run P6); after the tree the worst was the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, whose clock pin is 220 ps up the tree (runs P5 and P6);; in run P9 setup missed by 21.7 ps (TNS −658.4 ps) after global routing, at the address and write-enable inputs of the neighbor-store banks, whose clocks the taps advance
-- hold on the routed design: −42.1 ps at FF over 1,046 endpoints, mostly scan inputs between flops on tree branches far apart, which the repair after the tree leaves (run P6); the hold ECO on the routed database (`make eco`, `flow/eco_hold.tcl` and `flow/eco_route.tcl`) inserts delay cells by extracted timing (2,075, leaving 17 endpoints whose setup slack has no room, worst −20.4 ps before routing), but its detailed routing passes over the whole die and outgrew the machine's 47 GB, so it was stopped (run P8); the next pass puts these cells in before routing;; in the next pass the tree stage repairs hold to 15 ps and puts delay cells in front of the endpoints that the repair leaves (2,155 in run P9), and hold held at both corners with global-route parasitics (+4.3 ps, run P9), at a cost of 17,623 hold-buffer cells and 56.82% utilization after the tree
+- setup: 8 endpoints miss by up to 9.2 ps in the neighbor store on the routed design (run P6); after the tree the worst was the enable of the lanes' clock gate `u_back/u_gate_lanes/u_icg/ENA`, whose clock pin is 220 ps up the tree (runs P5 and P6); in run P9 setup missed by 21.7 ps (TNS −658.4 ps) after global routing, at the address and write-enable inputs of the neighbor-store banks, whose clocks the taps advance
+- hold on the routed design: −42.1 ps at FF over 1,046 endpoints, mostly scan inputs between flops on tree branches far apart, which the repair after the tree leaves (run P6); the hold ECO on the routed database (`make eco`, `flow/eco_hold.tcl` and `flow/eco_route.tcl`) inserts delay cells by extracted timing (2,075, leaving 17 endpoints whose setup slack has no room, worst −20.4 ps before routing), but its detailed routing passes over the whole die and outgrew the machine's 47 GB, so it was stopped (run P8); the next pass puts these cells in before routing; in the next pass the tree stage repairs hold to 15 ps and puts delay cells in front of the endpoints that the repair leaves (2,155 in run P9), and hold held at both corners with global-route parasitics (+4.3 ps, run P9), at a cost of 17,623 hold-buffer cells and 56.82% utilization after the tree
 - slew: 86 pins over the 0.32 ns limit at SS, the worst 0.353 ns on placement buffers of the patch sequencer and on the clock-gate test enables; the ECO's first step repaired their ten nets (run P8), which was not routed;
 - port skew: three port registers of the neighbor store 49.7 ps late against 42.1 ps (run P6);
 - the SRAM clock advance: four macros are short of 40 ps at FF, and the tap search that would move them does not yet settle (run P7);

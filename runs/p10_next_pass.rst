@@ -1,7 +1,7 @@
 P10: the next pass from synthesis, with the state-encoding fix
 ==============================================================
 
-The committed flow from synthesis, in a build folder of its own (``fsm``; RTL of commit a1b6d16, 8 threads for every stage), with every change of run P9 and one more: before synthesis, ``flow/synth_canonical.tcl`` gives every wire the attribute ``fsm_encoding "none"``, so that synthesis re-encodes no register as a state machine (P9's RTL match found ``r1_source`` recoded one-hot).
+The committed flow from synthesis, in a build folder of its own (``fsm``; RTL of commit a1b6d16, flow as committed in a89d575; synthesis at 4 threads, every later stage at 8, the RTL checks at 4 jobs), with every change of run P9 and one more: before synthesis, ``flow/synth_canonical.tcl`` gives every wire the attribute ``fsm_encoding "none"``, so that synthesis re-encodes no register as a state machine (P9's RTL match found ``r1_source`` recoded one-hot).
 
 Synthesis
 ---------

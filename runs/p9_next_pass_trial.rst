@@ -1,7 +1,7 @@
 P9: the next pass's grid, row cut and hold cells, on the netlist before the state-encoding fix
 ==============================================================================================
 
-A trial of the flow changes that answer run P6's misses, from synthesis, in build folder ``r1`` (RTL of commit a1b6d16, 8 threads for every stage up to the tree):
+A trial of the flow changes that answer run P6's misses, from synthesis, in build folder ``r1`` (RTL of commit a1b6d16; the flow of commit a89d575 without the state-encoding setting of d5b8982 and without ``flow/gated_trees.tcl``; 8 threads for every stage up to global routing):
 
 - ``flow/synth_canonical.tcl`` with the register arrays mapped to flops (commit 5765e81), but not yet the state-encoding setting that run P10 adds;
 - M7 straps of 0.544 um under the M9 straps and M8 straps across them, with the via cut pitch given from M6 to M9 (``flow/pdn.tcl``), against the 683 M7 width markers of P6;

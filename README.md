@@ -8,7 +8,7 @@ Routed database of run P6 (`5_route.odb`; RTL of commit a1b6d16, flow of commit 
 
 The block is **not signed off**. The first full pass (run P6) took the design from synthesis through the clock tree, detailed routing (three bounded iterations), the final stage and the GDS, and the whole `signoff run` was made on its routed database (`6_final`, flow of commit 9ff7b22, RTL of commit a1b6d16). Its verdict was SIGNOFF FAIL, with rtl, routing, ir, drc, lvs and clocks failed and size, slack and electrical open; every miss now stands in `signoff/pending` with its figure and cause, and in the list below. Its figures are in `runs/signoff.csv`. The RTL is frozen at the RTL of commit a1b6d16.
 
-The next pass (runs P9 and P10, records in `runs/`) changed the flow where P6 missed, and has been taken through the clock tree and global routing but not yet through detailed routing: synthesis keeps every register's encoding and maps register arrays to flops, so that the sign-off's RTL match now passes on the placed database (run P10); the grid has M7 and M8 straps under the M9 ones; rows are cut 1.62 um above and below the macros; hold is repaired after the tree with a 15 ps margin and delay cells take the endpoints that the repair leaves; and the clock gates of the neighbor store, which the tree builder stacks on one spot, are offset with their subtrees. `make` now builds that flow, so its netlist and layout differ from those of run P6, whose figures the table below still gives where no later run has measured them.
+The next pass (runs P9 and P10, records in `runs/`; P10 is the flow of commit a89d575) changed the flow where P6 missed, and has been taken through the clock tree and global routing but not yet through detailed routing: synthesis keeps every register's encoding and maps register arrays to flops, so that the sign-off's RTL match now passes on the placed database (run P10); the grid has M7 and M8 straps under the M9 ones; rows are cut 1.62 um above and below the macros; hold is repaired after the tree with a 15 ps margin and delay cells take the endpoints that the repair leaves; and the clock gates of the neighbor store, which the tree builder stacks on one spot, are offset with their subtrees. `make` now builds that flow, so its netlist and layout differ from those of run P6, whose figures the table below still gives where no later run has measured them.
 
 ## Targets and results
 

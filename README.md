@@ -84,7 +84,7 @@ is the continuous-integration command (`.ci/run` calls it). It checks the genera
 
     make all
 
-runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` then runs the whole sign-off. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing needs 42 to 48 GB of memory at 8 or 14 threads alike (run P6; 43 GB at 20% of the first iteration at 12 threads in run P9), so a 48 GB machine runs it alone, with some swap. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (hold and slew ECO on the routed database; `make final FINAL_INPUT=5_5_eco` then builds on it, where plain `make final` reads `5_route.odb`), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
+runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` then runs the whole sign-off. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing needs 42 to 48 GB of memory at 8 or 14 threads alike (run P6; 43 GB at 20% of the first iteration at 12 threads in run P9), so a 48 GB machine runs it alone, with some swap. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (hold and slew ECO on the routed database; `make final FINAL_INPUT=5_5_eco` then builds on it, where plain `make final` reads `5_route.odb`; this switch has not yet run), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
 
 ## Layout of the repository
 

@@ -57,7 +57,7 @@ Closed (landed and passing):
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the next pass has not been routed in detail: in run P9 the router held 43 GB at 20% of its first iteration, with 0.4 GB of the machine free and the swap not yet in use, and was stopped so that run P10 could reach global routing; the router's memory rises with its progress through the first iteration (6.7 GB before it, 26.7 GB at 10%), for a cause not yet found;
-- timing of the next pass at global routing (run P10): setup −68.4 ps (TNS −4.29 ns) at interpolator window registers of lane group 0 and hold −8.8 ps (TNS −130 ps) at neighbor-store entry registers behind the clock gates that were offset with their subtrees, both worse than the tree stage's figures on placement parasitics (−14.1 and +13.6 ps) and than run P9 without the offsets (−21.7 and +4.3 ps); the offsets cut global routing's extra iterations from nine to two, and the rule also offset eight gates of the back end, which run P9's congestion report did not name; the worst paths are in the P10 record;
+- timing of the next pass at global routing (run P10): setup −68.4 ps (TNS −4.29 ns) at interpolator window registers of lane group 0 and hold −8.8 ps (TNS −130 ps) at neighbor-store entry registers behind the clock gates that were offset with their subtrees, both worse than the tree stage's figures on placement parasitics (−14.1 and +13.6 ps) and than run P9 without the offsets (−21.7 and +4.3 ps); the offsets cut global routing's extra iterations from nine to two, and the rule also offset eight gates of the back end, which run P9's congestion report did not name; the worst setup path is slow already at placement (the same register pair has +245 ps in P9) and the worst hold path loses 32 ps in the clock to an offset gate; both are read in the P10 record;
 - detailed routing was bounded to three iterations for this first pass and left 4,834 violations in the router's count; sign-off's routing check finds 3,671 in 31 rules, 402 of them shorts, most in the south-west under the neighbor store, and LVS finds 200 shorts among them; the router needs 42 to 48 GB of memory, and a first iteration took about an hour at 8 threads and 35 minutes at 14 (run P6);
 - DRC: the M6-to-M9 via stacks of the grid leave M7 pads as wide as the 1.6 um M9 straps, against the 640 nm M7 width rule (683 markers on the 190 windows drawn); the grid needs M7 straps under the M9 ones (run P6); the grid now has 0.544 um M7 straps under the M9 straps and 1.6 um M8 straps across them, with the via cut pitch given from M6 to M9 (runs P9 and P10), which sign-off's DRC has not yet read
 - static IR drop on VDD is 3.15% against 2.5% at one strip of two rows between the two column-window macros at the west edge, which reach the M5 straps only 25 um away; elsewhere it is at most 2.40% (run P6); rows are now cut 1.62 um above and below each macro, so that no row is left between the two windows (runs P9 and P10); the IR check needs a routed database (at placement it stops: `extraction found no routed net`), so the fix is not yet measured

@@ -129,6 +129,6 @@ capture clock at ``g_entry[22].value[37]``  480.3 ps     519.2 ps
 slack                                       +18.0 ps     −8.8 ps
 =========================================== ============ ============
 
-The setup path lost its margin in the data, not in the clock: the data took 603.9 ps after the launch clock with placement parasitics and 719.1 ps with the global routes', 115 ps more, almost all on the net of 87 loads that the placement buffer ``u_back/u_interp/place16515`` (BUFx10) drives: its stage grew from 169.6 to 214.3 ps, and the NAND2 that the net feeds from 67.1 to 132.7 ps. The hold path lost it in the capture clock, which reaches the capture gate 32.4 ps later with the global routes, against 12.4 ps later for the launch gate: the wires to the offset gates of the neighbor store came out longer than placement estimated. In run P9, whose tree had no offsets, the same setup pair has +252.5 ps after the tree and +245.0 ps after global routing, with the data 389.6 and 404.5 ps after the launch clock: P10's placement of the same logic buffered ``main_switch``'s fanout into a path 214 ps longer already before the tree, so the setup miss comes from placement and its buffering, not from the offsets (the two runs' netlists differ only in the neighbor store's ``r1_source`` encoding, and placement gave different results). The hold pair has no counterpart in P9, whose scan chains run in another order. These paths were read, not yet repaired; whether the offsets themselves lengthened those clock wires, and why the tree builder balances the gated back-end subtrees so far short of the register tree, are not yet known.
+The setup path lost its margin in the data, not in the clock: the data took 603.9 ps after the launch clock with placement parasitics and 719.1 ps with the global routes', 115 ps more, almost all on the net of 87 loads that the placement buffer ``u_back/u_interp/place16515`` (BUFx10) drives: its stage grew from 169.6 to 214.3 ps, and the NAND2 that the net feeds from 67.1 to 132.7 ps. The hold path lost it in the capture clock, which reaches the capture gate 32.4 ps later with the global routes, against 12.4 ps later for the launch gate: the wires to the offset gates of the neighbor store came out longer than placement estimated. In run P9, whose tree had no offsets, the same setup pair has +252.5 ps after the tree and +245.0 ps after global routing, with the data 389.6 and 404.5 ps after the launch clock: P10's placement of the same logic buffered ``main_switch``'s fanout into a path 214 ps longer already before the tree, so the setup miss comes from placement and its buffering, not from the offsets (the two runs' netlists differ by the state-encoding setting, 41 cells in all, and their placements came out differently). The hold pair has no counterpart in P9, whose scan chains run in another order. These paths were read, not yet repaired; whether the offsets themselves lengthened those clock wires, and why the tree builder balances the gated back-end subtrees so far short of the register tree, are not yet known.
 
 Not reached: detailed routing, fill, GDS, sign-off.

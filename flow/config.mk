@@ -58,6 +58,12 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# One free site on each side of every cell in detailed placement. M2
+# end-of-line keep-out between neighbours' pin hook-ups was the largest
+# class of the router's first iteration in run P12 (19,626 of 69,431) and
+# of run P6's last violations. Global placement is left unpadded, since
+# padded cells would fill 63% of the rows against a density of 0.62.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_supplies.tcl
 
@@ -94,6 +100,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # an hour for 1,100 of 5,201 failing endpoints. flow/grt_repair.tcl repairs
 # setup first and then hold to a margin of its own.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
 export GRT_HOLD_MARGIN = 5
 
@@ -105,6 +112,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # The router runs to its own end. It holds about 48 GB at the end of the
 # first batch of workers in an iteration, whatever its thread count (run
 # P10-R); the route stage adds swap where the machine has less.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_reports.tcl
 
 # HOLD ECO
 # Detailed routing after the hold ECO ends after its iteration 1. An ECO

@@ -50,7 +50,7 @@ SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES CORNER ASAP7_USE_VT LIB_FILES ADDER_M
 FLOORPLAN_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES POST_FLOORPLAN_TCL \
 	MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL PDN_TCL MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS
-PLACE_SETTINGS = CORNERS PLACE_DENSITY CELL_PAD_IN_SITES_DETAIL_PLACEMENT POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL MIN_ROUTING_LAYER \
+PLACE_SETTINGS = CORNERS PLACE_DENSITY CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER DONT_USE_CELLS
 CTS_SETTINGS = CORNERS LAYER_PARASITICS_FILE CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
 	CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN DONT_USE_CELLS
@@ -73,15 +73,14 @@ $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb $(PLAN)/floorplan.mk FORCE
 
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(PLACE_SETTINGS),$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
-		flow/global_place_post.tcl flow/gate_clones.tcl flow/scan_stitch.tcl flow/place_supplies.tcl)
+		flow/place_relief.tcl flow/global_place_post.tcl flow/gate_clones.tcl flow/scan_stitch.tcl flow/place_supplies.tcl)
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,cts,$(CTS_SETTINGS),$(RESULTS)/3_place.odb constraints/func.sdc \
 		flow/cts_pre.tcl flow/cts_post.tcl flow/hold_cells.tcl flow/gated_trees.tcl flow/set_rc.tcl)
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,grt,$(GRT_SETTINGS),$(RESULTS)/4_cts.odb constraints/func.sdc flow/set_rc.tcl flow/grt_layers.tcl \
-		flow/grt_repair.tcl)
+	$(call stamp,grt,$(GRT_SETTINGS),$(RESULTS)/4_cts.odb constraints/func.sdc flow/set_rc.tcl flow/grt_repair.tcl)
 
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_SETTINGS),$(RESULTS)/5_1_grt.odb flow/route_reports.tcl)
@@ -154,8 +153,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 
 route: $(RESULTS)/5_route.odb
 
-# The router holds about 48 GB at its peak, whatever its thread count (run
-# P10-R), so it gets swap where the machine has less.
+# The router's first iteration grew past 54 GB in run P13, so the route
+# stage gets swap up to 80 GB of memory and swap together.
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	bash scripts/route_memory.sh
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route

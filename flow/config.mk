@@ -64,6 +64,7 @@ export PLACE_DENSITY = 0.62
 # of run P6's last violations. Global placement is left unpadded, since
 # padded cells would fill 63% of the rows against a density of 0.62.
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_relief.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_supplies.tcl
 
@@ -100,7 +101,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # an hour for 1,100 of 5,201 failing endpoints. flow/grt_repair.tcl repairs
 # setup first and then hold to a margin of its own.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
 export GRT_HOLD_MARGIN = 5
 
@@ -109,9 +109,9 @@ export GRT_HOLD_MARGIN = 5
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # DETAILED ROUTE
-# The router runs to its own end. It holds about 48 GB at the end of the
-# first batch of workers in an iteration, whatever its thread count (run
-# P10-R); the route stage adds swap where the machine has less.
+# The router runs to its own end. Its first iteration grew past 54 GB in
+# run P13 at 10 threads, and the route stage adds swap where
+# the machine has less than 80 GB of memory and swap together.
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_reports.tcl
 
 # HOLD ECO

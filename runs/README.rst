@@ -19,6 +19,7 @@ P10   a1b6d16    global route −68.4     −4,294.1      −8.8       0        
 P10-R a1b6d16    route trial  n/a       n/a           n/a        n/a        n/a   n/a          router memory on P10's database: 7 threads with jemalloc reach 24.5 GB at 10% and 40.6 GB at about 15% of the first iteration, as glibc runs at 8, 12 and 14 threads did; the peak follows the router's fixed batch of 1,024 workers; stopped there; record ``p10r_router_memory.rst``
 P11   a1b6d16    global route −1.8      −1.8          −4.3       0          n/a   28,129 um2   clock gates of 200 or more registers cloned, chains grouped by gate, repair on the global routes; the tree stage's second tuning of the SRAM chains after repair left −102.7 ps and −40.1 ps, which the repair on the global routes took back; record ``p11_gate_clones.rst``
 P12   a1b6d16    global route −2.0      −4.0          −3.5       0          n/a   28,081 um2   P11's placement and tree with the tree stage's script of commit 335c6bc: all ten SRAM advances in 40.6 to 52.6 ps at FF, −1.5 and +14.8 ps after the tree, 7,179 hold cells against P10's 18,722; detailed routing to no bound left 69,431 violations after its first iteration (1 h 36 min at 12 threads, 13 GB paged out) and was stopped at 10% of its second; record ``p11_gate_clones.rst``
+P13   a1b6d16    route trial  −165.5    −5,540.6      −6.9       0          n/a   28,051 um2   whole flow from synthesis on a new machine with cells padded one site in detailed placement and global-route reserves of 0.55, 0.45 and 0.35 on M2 to M4: pin access fell from 13 to 16 minutes to 5 s, but global routing needed 30 extra iterations and detoured neighbor-store nets by up to 80 um; the router's first iteration, bounded, had a third fewer violations than P12's at the same progress and was stopped by the kernel at 80% (54 GB); record ``p13_padding_reserves.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 
 Stage times

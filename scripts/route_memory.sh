@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Memory for detailed routing: the router holds about 48 GB at the end of
-# its first batch of workers, so memory and swap together must reach
-# ROUTE_MEMORY_GB. A swap file makes up the difference where the machine
-# allows it.
+# Memory for detailed routing: the router held 54 GB, 16 GB of it paged
+# out, at 80% of its first iteration in run P13, and was stopped by the
+# kernel at 65 GB of memory and swap together. Memory and swap must reach
+# ROUTE_MEMORY_GB, and a swap file makes up the difference where the
+# machine allows it.
 set -euo pipefail
 
-need_gb=${ROUTE_MEMORY_GB:-64}
+need_gb=${ROUTE_MEMORY_GB:-80}
 swap_file=${ROUTE_SWAP_FILE:-/var/swap/teesta-sdu-route.swap}
 
 mem_kb=$(awk '/^MemTotal:/ {print $2}' /proc/meminfo)
@@ -22,8 +23,12 @@ if [[ $(id -u) -ne 0 ]]; then
   exit 1
 fi
 if [[ -e $swap_file ]]; then
-  echo "route_memory: $swap_file exists but is not in use"
-  exit 1
+  if swapon --show=NAME --noheadings | grep -qx "$swap_file"; then
+    swap_file=$swap_file.$(date +%s)
+  else
+    echo "route_memory: $swap_file exists but is not in use"
+    exit 1
+  fi
 fi
 
 mkdir -p "$(dirname "$swap_file")"

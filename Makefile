@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
 
-.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff check-floorplan check-flow timing-place timing-grt ci-flow early clean-flow views FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff check-floorplan check-flow check-flow-design timing-place timing-grt ci-flow early clean-flow views FORCE
 all: final check-final views
 
 # STAGE STAMPS
@@ -282,9 +282,18 @@ signoff: views
 	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --out $(WORK)/signoff
 
 # Unconstrained endpoints, names that match nothing, illegal macros and
-# unconnected supplies, on the placed database.
+# unconnected supplies, on the placed database. The grid of each supply is
+# checked in a run of its own beside the rest, since each takes over a
+# minute.
+SUPPLY_NETS := VDD VSS
 check-flow:
+	@$(MAKE) --no-print-directory -k -j3 -Otarget check-flow-design $(addprefix check-flow-grid-,$(SUPPLY_NETS))
+
+check-flow-design:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=3_ci_check run
+
+check-flow-grid-%:
+	SDU_GRID_NET=$* $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/ci_grid.tcl RUN_LOG_NAME_STEM=3_ci_grid_$* run
 
 timing-place:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing run

@@ -88,11 +88,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    report_failure "power grid $net: $message"
-  }
-}
 
 if {$failures} {
   puts "ci_check: $failures failure(s)"

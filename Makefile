@@ -131,10 +131,15 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call flow_sdc,2_floorplan.sdc)
 
 # PLACEMENT
+# The steps of ORFS do-place in two halves, so that CI can start on the
+# global placement database while the cells are sized and legalized.
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
-	$(ORFS) do-place
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
@@ -301,22 +306,15 @@ timing-place:
 timing-grt:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/grt_timing.tcl RUN_LOG_NAME_STEM=5_1_grt_timing run
 
+EARLY_ODB ?= $(RESULTS)/3_place.odb
 early:
-	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out $(WORK)/signoff_early
-
-# The checks on the placed database run side by side; the timing report
-# is for reading only and fails nothing.
-ci-flow: place
-	@$(MAKE) --no-print-directory -k -j4 -Otarget check-flow check-floorplan early timing-place-report
-
-timing-place-report:
-	-@$(MAKE) --no-print-directory timing-place
+	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --early $(EARLY_ODB) --out $(WORK)/signoff_early
 
 # CONTINUOUS INTEGRATION
-# The model's cases, the bench and its mutants on the RTL, then the flow
-# through placement with its own checks and signoff's early run. The bench
-# runs beside the flow on cores of its own (BENCH_CORES), mostly while
-# synthesis, which is single-threaded, takes the first quarter hour.
+# The model's cases, the bench and its mutants on the RTL, and the flow
+# through placement with its checks, side by side. The bench has cores of
+# its own (BENCH_CORES), and most of it runs during synthesis, which is
+# single-threaded.
 .PHONY: test model-check bench timing-place-report
 BENCH_CORES ?= $(NUM_CORES)
 model-check:
@@ -325,6 +323,24 @@ model-check:
 
 bench:
 	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(WORK)/signoff_bench
+
+# signoff's early run starts on the global placement database and runs
+# while the cells are sized and legalized. The project's checks wait for
+# the legalized database, since on the global placement database about 850
+# cells lie in the macro keep-outs and the buffers of timing-driven
+# placement are not yet on the supplies. The timing report is for reading
+# only and fails nothing.
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	@status=0; \
+	$(MAKE) --no-print-directory early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb > $(WORK)/early.log 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory place && \
+	$(MAKE) --no-print-directory -k -j3 -Otarget check-flow check-floorplan timing-place-report || status=1; \
+	wait $$early || status=1; \
+	cat $(WORK)/early.log; \
+	exit $$status
+
+timing-place-report:
+	-@$(MAKE) --no-print-directory timing-place
 
 test: model-check
 	@mkdir -p $(WORK)

@@ -342,13 +342,15 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 timing-place-report:
 	-@$(MAKE) --no-print-directory timing-place
 
-test: model-check
+test:
 	@mkdir -p $(WORK)
 	@status=0; \
+	$(MAKE) --no-print-directory model-check > $(WORK)/model_check.log 2>&1 & model=$$!; \
 	$(MAKE) --no-print-directory bench NUM_CORES=$(BENCH_CORES) > $(WORK)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$model || status=1; \
 	wait $$bench || status=1; \
-	cat $(WORK)/bench.log; \
+	cat $(WORK)/model_check.log $(WORK)/bench.log; \
 	exit $$status
 
 # One ORFS step on its own, such as make orfs-do-2_4_floorplan_pdn

@@ -73,7 +73,7 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the stores' immediate assertions fire before reset has acted when the bench starts from random register values with some seeds; they judge nothing after reset, and gate-level runs carry no assertions;
 - the request check rests on three bench events in which the request register was free when a cancel came, so a bench case that cancels then would make it stronger;
 - the scan enable is a chain of about 70 buffers with about 2.2 ns of insertion (run P4), which the 10 ns shift period allows;
-- continuous integration: a clean clone of commit 26b51b3 took 46.5 minutes with 4 cores for the flow and 3 for the bench beside it, on a machine shared with a tree-stage run; `.ci/run` gives them 9 and 6; synthesis (15 minutes) and timing-driven placement take most of it, against the 20 minutes aimed at.
+- continuous integration: on five cores of a machine shared with a flow run (3 for the flow, 2 for the bench), a clean clone took 28.2 minutes before the early run was moved beside sizing and legalization and 28.4 minutes after it. The part after global placement fell from 9.1 to 6.5 minutes, but the stages up to its end, which the change does not touch, took 2.8 minutes longer in the second run. Synthesis (6 to 7 minutes, single-threaded, with ABC run module by module) and timing-driven global placement (10 to 12 minutes, about half of it in the two repair passes) leave no room for the 20 minutes aimed at, unless the flow itself changes.
 
 ### Detailed routing of run P12
 
@@ -85,7 +85,7 @@ The project needs the `signoff` command installed on the machine (the project's 
 
     make test
 
-is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model, runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,coverage,mutants` on `BENCH_CORES` cores beside the flow, runs the flow through placement on `NUM_CORES`, and then the project's floorplan and scan checks, the flow check and `signoff run --early` on the placed database side by side. A clean clone of commit 26b51b3 took 46.5 minutes with 4 and 3 cores on a shared machine; `.ci/run` asks for 9 and 6.
+is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model and runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,coverage,mutants` on `BENCH_CORES` cores, both beside the flow, which runs through placement on `NUM_CORES`. `signoff run --early` starts on the global placement database while the cells are sized and legalized. The project's floorplan and scan checks and the flow check then run side by side on the placed database, with the grid of each supply checked in a run of its own. A clean clone took 28.4 minutes with 3 and 2 cores on a shared machine; `.ci/run` asks for 9 and 6.
 
     make all
 

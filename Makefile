@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
 
-.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff check-floorplan check-flow timing-place timing-grt ci-flow early clean-flow views FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff check-floorplan check-flow check-flow-design timing-place timing-grt ci-flow early clean-flow views FORCE
 all: final check-final views
 
 # STAGE STAMPS
@@ -130,10 +130,15 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call flow_sdc,2_floorplan.sdc)
 
 # PLACEMENT
+# The steps of ORFS do-place in two halves, so that CI can start on the
+# global placement database while the cells are sized and legalized.
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
-	$(ORFS) do-place
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
@@ -281,9 +286,18 @@ signoff: views
 	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --out $(WORK)/signoff
 
 # Unconstrained endpoints, names that match nothing, illegal macros and
-# unconnected supplies, on the placed database.
+# unconnected supplies, on the placed database. The grid of each supply is
+# checked in a run of its own beside the rest, since each takes over a
+# minute.
+SUPPLY_NETS := VDD VSS
 check-flow:
+	@$(MAKE) --no-print-directory -k -j3 -Otarget check-flow-design $(addprefix check-flow-grid-,$(SUPPLY_NETS))
+
+check-flow-design:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=3_ci_check run
+
+check-flow-grid-%:
+	SDU_GRID_NET=$* $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/ci_grid.tcl RUN_LOG_NAME_STEM=3_ci_grid_$* run
 
 timing-place:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing run
@@ -291,22 +305,15 @@ timing-place:
 timing-grt:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/grt_timing.tcl RUN_LOG_NAME_STEM=5_1_grt_timing run
 
+EARLY_ODB ?= $(RESULTS)/3_place.odb
 early:
-	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out $(WORK)/signoff_early
-
-# The checks on the placed database run side by side; the timing report
-# is for reading only and fails nothing.
-ci-flow: place
-	@$(MAKE) --no-print-directory -k -j4 -Otarget check-flow check-floorplan early timing-place-report
-
-timing-place-report:
-	-@$(MAKE) --no-print-directory timing-place
+	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --early $(EARLY_ODB) --out $(WORK)/signoff_early
 
 # CONTINUOUS INTEGRATION
-# The model's cases, the bench and its mutants on the RTL, then the flow
-# through placement with its own checks and signoff's early run. The bench
-# runs beside the flow on cores of its own (BENCH_CORES), mostly while
-# synthesis, which is single-threaded, takes the first quarter hour.
+# The model's cases, the bench and its mutants on the RTL, and the flow
+# through placement with its checks, side by side. The bench has cores of
+# its own (BENCH_CORES), and most of it runs during synthesis, which is
+# single-threaded.
 .PHONY: test model-check bench timing-place-report
 BENCH_CORES ?= $(NUM_CORES)
 model-check:
@@ -316,13 +323,33 @@ model-check:
 bench:
 	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(WORK)/signoff_bench
 
-test: model-check
+# signoff's early run starts on the global placement database and runs
+# while the cells are sized and legalized. The project's checks wait for
+# the legalized database, since on the global placement database about 850
+# cells lie in the macro keep-outs and the buffers of timing-driven
+# placement are not yet on the supplies. The timing report is for reading
+# only and fails nothing.
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	@status=0; \
+	$(MAKE) --no-print-directory early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb > $(WORK)/early.log 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory place && \
+	$(MAKE) --no-print-directory -k -j3 -Otarget check-flow check-floorplan timing-place-report || status=1; \
+	wait $$early || status=1; \
+	cat $(WORK)/early.log; \
+	exit $$status
+
+timing-place-report:
+	-@$(MAKE) --no-print-directory timing-place
+
+test:
 	@mkdir -p $(WORK)
 	@status=0; \
+	$(MAKE) --no-print-directory model-check > $(WORK)/model_check.log 2>&1 & model=$$!; \
 	$(MAKE) --no-print-directory bench NUM_CORES=$(BENCH_CORES) > $(WORK)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$model || status=1; \
 	wait $$bench || status=1; \
-	cat $(WORK)/bench.log; \
+	cat $(WORK)/model_check.log $(WORK)/bench.log; \
 	exit $$status
 
 # One ORFS step on its own, such as make orfs-do-2_4_floorplan_pdn

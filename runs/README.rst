@@ -30,15 +30,16 @@ Wall time and peak memory of each stage of the current flow as measured, read fr
 ============================= ======= =========== ======== =============================================================
 stage                         threads wall time   peak     run
 ============================= ======= =========== ======== =============================================================
-synthesis                     1       12 min 48 s 0.9 GB   P10 (Yosys is single-threaded)
-floorplan, macros, taps, grid 8       2 min 5 s   1.5 GB   P10
-placement                     8       23 min 10 s 3.0 GB   P11 (global placement 17 min 4 s)
-tree stage                    8       50 min 25 s 4.7 GB   P11 (the tree's own script about 37 min at 6 threads in P12)
-global routing and repair     8       39 min 51 s 6.5 GB   P11 (pin access about 16 min)
-global routing and repair     14      30 min 46 s 6.5 GB   P12
-detailed routing, pin access  12      12 min 58 s 2.7 GB   P12 (15 min 55 s at 7 threads in P10-R)
-detailed routing, iteration 0 12      1 h 36 min  48.6 GB  P12, with up to 13 GB paged out; the router's end not reached
-whole sign-off                8 jobs  2 h 57 min  not read P6, on a machine shared with another run
+synthesis                     1       6 min 56 s  0.9 GB   P13 (12 min 48 s in P10, on the earlier machine)
+floorplan, macros, taps, grid 10      1 min 18 s  1.5 GB   P13
+placement                     10      13 min 53 s 3.0 GB   P13 (global placement 10 min 6 s)
+tree stage                    12      18 min 12 s 4.3 GB   P13 (50 min 25 s at 8 threads in P11, on the earlier machine)
+global routing and repair     12      39 min 25 s 6.7 GB   P13 (global route 13 min 50 s with the M2 to M4 reserves; pin access 14 s)
+global routing and repair     14      30 min 46 s 6.5 GB   P12, earlier machine (pin access about 16 min)
+detailed routing, pin access  10      5 s         4.1 GB   P13, cells padded (12 min 58 s at 12 threads in P12)
+detailed routing, iteration 0 10      over 35 min 54 GB    P13, stopped by the kernel at 80% with 16 GB paged out
+detailed routing, iteration 0 12      1 h 36 min  48.6 GB  P12, earlier machine, with up to 13 GB paged out
+whole sign-off                8 jobs  2 h 57 min  not read P6, earlier machine, shared with another run
 ============================= ======= =========== ======== =============================================================
 
-Detailed routing and the whole sign-off take most of the time, and the router pages once it passes the machine's memory. Pin access costs 13 to 16 minutes at each routing stage. No stage time has yet been cut on purpose, and ``make signoff`` does not yet fit in six hours.
+Runs P13 on were made on a new machine, about 1.8 times faster single-threaded than the earlier one (synthesis), so times before and after P13 do not compare. Padding the cells took pin access from a quarter of an hour per routing stage to seconds. Detailed routing and the whole sign-off take most of the time, and the router pages once it passes the machine's memory. A ``make signoff`` has not yet been timed, since no run of the current flow has reached the router's end.

@@ -20,6 +20,8 @@ P10-R a1b6d16    route trial  n/a       n/a           n/a        n/a        n/a 
 P11   a1b6d16    global route −1.8      −1.8          −4.3       0          n/a   28,129 um2   clock gates of 200 or more registers cloned, chains grouped by gate, repair on the global routes; the tree stage's second tuning of the SRAM chains after repair left −102.7 ps and −40.1 ps, which the repair on the global routes took back; record ``p11_gate_clones.rst``
 P12   a1b6d16    global route −2.0      −4.0          −3.5       0          n/a   28,081 um2   P11's placement and tree with the tree stage's script of commit 335c6bc: all ten SRAM advances in 40.6 to 52.6 ps at FF, −1.5 and +14.8 ps after the tree, 7,179 hold cells against P10's 18,722; detailed routing to no bound left 69,431 violations after its first iteration (1 h 36 min at 12 threads, 13 GB paged out) and was stopped at 10% of its second; record ``p11_gate_clones.rst``
 P13   a1b6d16    route trial  −165.5    −5,540.6      −6.9       0          n/a   28,051 um2   whole flow from synthesis on a new machine with cells padded one site in detailed placement and global-route reserves of 0.55, 0.45 and 0.35 on M2 to M4: pin access fell from 13 to 16 minutes to 5 s, but global routing needed 30 extra iterations and detoured neighbor-store nets by up to 80 um; the router's first iteration, bounded, had a third fewer violations than P12's at the same progress and was stopped by the kernel at 80% (54 GB); record ``p13_padding_reserves.rst``
+P14   a1b6d16    route        −3.0      −8.8          −2.6       0          n/a   28,040 um2   P13's netlist and floorplan, platform reserves again, a partial blockage of 85% over the neighbor store during global placement; global routing in three extra iterations within 3 ps of met; the router's first iteration left 65,717 violations (P12: 69,431), 62% on M2, a fifth in the neighbor store; then 9,782, 7,261 and 582 after iterations 1 to 3, and was stopped with the working session in iteration 4 with no routed database; record ``p14_store_relief.rst``
+P15   a1b6d16    grt trial    −372.4    −89,809.1     −81.8      0          n/a   28,040 um2   P14's tree-stage database routed globally with P13's M2 to M4 reserves: 14 extra iterations, still congested in the neighbor store, figures before any repair; stopped; record ``p14_store_relief.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 
 Stage times
@@ -33,11 +35,14 @@ stage                         threads wall time   peak     run
 synthesis                     1       6 min 56 s  0.9 GB   P13 (12 min 48 s in P10, on the earlier machine)
 floorplan, macros, taps, grid 10      1 min 18 s  1.5 GB   P13
 placement                     10      13 min 53 s 3.0 GB   P13 (global placement 10 min 6 s)
-tree stage                    12      18 min 12 s 4.3 GB   P13 (50 min 25 s at 8 threads in P11, on the earlier machine)
+tree stage                    12      18 min 12 s 4.3 GB   P13 (20 min 5 s in P14; 50 min 25 s at 8 threads in P11, on the earlier machine)
 global routing and repair     12      39 min 25 s 6.7 GB   P13 (global route 13 min 50 s with the M2 to M4 reserves; pin access 14 s)
+global routing and repair     12      12 min 16 s 6.7 GB   P14 (global route 1 min 36 s, repair on the routes most of the rest)
 global routing and repair     14      30 min 46 s 6.5 GB   P12, earlier machine (pin access about 16 min)
-detailed routing, pin access  10      5 s         4.1 GB   P13, cells padded (12 min 58 s at 12 threads in P12)
+detailed routing, pin access  14      2 s         4.5 GB   P14, cells padded (12 min 58 s at 12 threads in P12)
 detailed routing, iteration 0 10      over 35 min 54 GB    P13, stopped by the kernel at 80% with 16 GB paged out
+detailed routing, iteration 0 14      37 min 13 s 59.5 GB  P14, 18.6 GB of it paged out
+detailed routing, iter. 1-3   14      1 h 44 min  64.1 GB  P14 (58, 29 and 17 min), 23.3 GB of it paged out
 detailed routing, iteration 0 12      1 h 36 min  48.6 GB  P12, earlier machine, with up to 13 GB paged out
 whole sign-off                8 jobs  2 h 57 min  not read P6, earlier machine, shared with another run
 ============================= ======= =========== ======== =============================================================

@@ -98,6 +98,20 @@ end        37 min 13 s 39.3 + 16.1 GB         65,717     stopped    69,431
 
 The first iteration ends 5% under P12's count, while P13, with the larger M2 to M4 reserves, stood a third under P12 at equal progress. The padding and the store's relief therefore do little for the router's count, and the reserves do much, but they cannot be kept as they stand (run P13, and the trial below). Resident and paged-out memory together reached 59.5 GB (40.9 GB resident, 18.6 GB in swap, read from ``/proc`` every 20 s), and the kernel no longer stopped the router with 81 GB of memory and swap.
 
+The second iteration (iteration 1) took 58 min 18 s and left 9,782 violations, a seventh of the first's, while memory and swap together rose to 64.1 GB (40.9 GB resident, 23.3 GB paged out)::
+
+    [INFO DRT-0199]   Number of violations = 9782.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    176      0     83      0     11      0      2      0
+    EOL                  0    716      0    145      0    113      0     10      0      2      0      0
+    Metal Spacing       70    246      0   1256      0    260      0     45      0     12      0      1
+    Recheck             38    738      0    486      0     48      0      0      0      0      0      0
+    Short                0    484     16    340      3    152      5     17      0      5      0      0
+    eolKeepOut           0   3186      0    520      0    535      0     54      0      6      0      0
+    [INFO DRT-0267] cpu time = 10:14:24, elapsed time = 00:58:18, memory = 36832.83 (MB), peak = 47779.96 (MB)
+
+The third iteration took 29 min 22 s and left 7,261 violations, and the fourth 16 min 52 s and left 582 (``DRT-0199``). The run was still in its fifth iteration when the working session ended, about 2 h 25 min after the router started, and it was stopped with the session, so no routed database of P14 exists. The count falls fast enough that the router's end looks near, but how many more iterations it needs was not seen.
+
 Where the first iteration's violations lie
 ------------------------------------------
 
@@ -132,3 +146,17 @@ Reserves with the store relieved
 --------------------------------
 
 A global routing of P14's tree-stage database with P13's reserves added (called P15 here, flow of commit 4efbd19 with ``flow/grt_layers.tcl`` of commit 0667487 as ``PRE_GLOBAL_ROUTE_TCL``) needed 14 extra iterations, and its fifth-iteration report still put 442 congested GCells in the neighbor store (x 80 to 120 um, y 20 to 80 um). Setup on its global routes read −372.4 ps (TNS −89.8 ns) and hold −81.8 ps before any repair, against P14's −46.5 ps and −13.4 ps, with 1,605,313 um of wire. The relief does not free the store enough for the reserves, and the trial was stopped before its repair. A third form, the reserves everywhere but in the store, set with ``set_global_routing_region_adjustment`` on three boxes around it, gave capacities above the layers' own (M2 16,952,206 derated against 2,132,503, with ``GRT-0114 Underflow in reduce``) and was stopped at once; it was not used further.
+
+What comes next
+---------------
+
+- M2 carries most of the first iteration's markers in every run, and only the reserves have moved that count. They need a form that does not send the neighbor store's nets around it: a reserve on M2 alone, or reserves that stop short of the store, judged at global routing by the store's detours and the setup before repair. The region form of the global router could not be used as it stands (above).
+- The grid's M5 straps stand every 5.4 um, with a via stack from the M2 rails at every rail under each of them. A wider pitch, with the width that keeps the static drop within 2.5%, would take away the M3 and M4 clusters; the drop must then be measured again, since run P6's 3.15% strip was the reason for the pitch.
+- The neighbor store's wiring, not its cell density, crowds it. More room beside its banks, or its entries' clock gates placed with their entries, would be judged at global routing by the congestion reports that P13 and P15 wrote there.
+
+What was not done
+-----------------
+
+- The router was not run to its end within the working session; how many iterations it needs and how long they take is not known. Nothing was measured on a routed database of P14.
+- The padding's and the relief's shares of the small change in the first iteration's count are not separated.
+- The region form of the reserves was stopped at its first report, and the cause of its capacities was not looked into beyond the router's warning.

@@ -8,7 +8,7 @@ Routed database of run P6 (`5_route.odb`; RTL of commit a1b6d16, flow of commit 
 
 The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, and the rows of `signoff/pending` stand. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16), whose routed layout the picture shows. The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
 
-The current flow (runs P11 and P12, record `runs/p11_gate_clones.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 588 ps at SS, the hold buffers after the tree from 18,722 to about 7,400 cells, and brought all ten SRAM clock advances within 40 to 55 ps at FF. Run P12 reached global routing with no overflow, setup −2.0 ps and hold −3.5 ps on the global routes' parasitics, and its detailed routing, run to no bound, left 69,431 violations after its first iteration and was stopped in its second (section Detailed routing of run P12 below). The router's memory was measured in run P10-R (`runs/p10r_router_memory.rst`): about 45 GB at the end of its first batch of 1,024 workers, whatever the thread count, so the route stage adds swap where the machine has less.
+The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet (section Detailed routing of runs P13 and P14 below).
 
 ## Targets and results
 
@@ -21,10 +21,10 @@ Figures of run P6 are from the project's own checks on its routed database or fr
 | cancel reaches the patch-buffer read enables, the request issue and the lane valids | the cycle after | holds in every bench run (assertions of `sdu_cancel_check`, bound into the sequencer and the interpolator, and the lanes' copy of the mask held to the cancel mask); each new assertion fires on its fault patch | bench, RTL a1b6d16 with review item V-1, commit 26b51b3 |
 | line and branch coverage | at least 90% each | 100% of 1,982 lines, 100% of 989 branches (4 points excluded with a reason) | `--only coverage`, RTL a1b6d16 |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `--only mutants`, RTL a1b6d16 |
-| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | current flow: −1.5 ps after the tree (placement parasitics), −2.0 ps (TNS −4.0 ps) after global routing and its repair (P12); routed (P6): WNS −9.2 ps, 8 of 59,908 endpoints, TNS −40.7 ps (`func`, SS, extracted) | P12 tree and global-route stages, flow of commit 335c6bc; P6 whole sign-off |
-| hold | 8 ps uncertainty; repaired after the tree with a 15 ps margin and after global routing with 5 ps | current flow: +14.8 ps after the tree, −3.5 ps (TNS −8.3 ps) after global routing and its repair (P12); routed (P6, 5 ps margin then): −42.1 ps at FF over 1,046 endpoints, mostly scan inputs | P12; P6 whole sign-off |
-| SRAM clock advance | 40 ps at FF (plan, DR-9) | all ten macros at 40.6 to 52.6 ps at FF after the tree's repair (P12); P10: 7 of 10 | P12 tree stage, flow of commit 335c6bc |
-| clock insertion | as short as the tree allows (OCV costs 5% of every unshared clock path) | mean register clock arrival 588.3 ps at SS, 358.9 ps at FF (P12), against 671.1 and 407.6 ps (P10); largest setup skew 373.0 ps against 552.4 ps, most of it at the lanes gate's clones | P12, P10 tree stages |
+| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | current flow: −3.2 ps after the tree (placement parasitics), −3.0 ps (TNS −8.8 ps) after global routing and its repair (P14); routed (P6): WNS −9.2 ps, 8 of 59,908 endpoints, TNS −40.7 ps (`func`, SS, extracted) | P14 tree and global-route stages, flow of commit 7341d7a; P6 whole sign-off |
+| hold | 8 ps uncertainty; repaired after the tree with a 15 ps margin and after global routing with 5 ps | current flow: +14.6 ps after the tree, −2.6 ps (TNS −4.6 ps) after global routing and its repair (P14); routed (P6, 5 ps margin then): −42.1 ps at FF over 1,046 endpoints, mostly scan inputs | P14, flow of commit 7341d7a; P6 whole sign-off |
+| SRAM clock advance | 40 ps at FF (plan, DR-9) | all ten macros at 40.9 to 50.6 ps at FF after the tree's repair (P14), 40.6 to 52.6 ps in P12; P10: 7 of 10 | P14 tree stage, flow of commit 7341d7a |
+| clock insertion | as short as the tree allows (OCV costs 5% of every unshared clock path) | mean register clock arrival 592.2 ps at SS, 360.7 ps at FF (P14), against 671.1 and 407.6 ps (P10); largest setup skew 365.8 ps against 552.4 ps, most of it at the lanes gate's clones | P14, P10 tree stages |
 | utilization of the L-shaped core | 53% at the start | P10: 53.15% at the floorplan, 56.91% after the tree with hold to 15 ps; P6: 53.04% and 55.68% (routing adds no cell) | P10, P6 |
 | outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 421.20 x 210.60 um, notch 140.40 x 105.30 um | P6 |
 | SLVT share | at most 28% of cells | P10 after the tree: 14.5% (28,750 of 198,693); P6 routed: 14.3% (27,152 of 189,418) | P10, P6 |
@@ -34,7 +34,7 @@ Figures of run P6 are from the project's own checks on its routed database or fr
 | cells | at most 352,000 after synthesis (twice the 176,000 measured at 16 lanes; the requirements' 50,000 was an estimate) | P10: 177,413 after synthesis, 198,693 standard cells after the tree; P6: 176,141 after synthesis, 189,418 routed; the size check passes on P10's synthesized netlist (166,966 cells as it counts them, against 352,000) | P10, `--only size` |
 | scan | core and ring chains apart, none ending on a synchronizer; every chain shifts | 8 chains, 29,286 scan flops, check passes on the routed database; the gate-level shift simulation passes on the final netlist (`SCAN SHIFT PASS: 8 chains, 29286 flops`) | P6 |
 | reset | no valid or ready output unknown after reset (four-state simulation) | passes on the final netlist: 9 control outputs known from reset cycle 4 | P6 |
-| detailed routing | no violation | 4,834 violations in the router's count after three iterations (bounded); sign-off's routing check finds 3,671 in 31 rules, 402 of them shorts | P6 |
+| detailed routing | no violation | current flow: run P14's router, to no bound, left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet; P6: 4,834 violations in the router's count after three iterations (bounded), and sign-off's routing check found 3,671 in 31 rules, 402 of them shorts | P14, flow of commit 7341d7a; P6 |
 | static IR drop | within 2.5% per rail | VDD 3.15% (22 mV) at one strip of two rows between the west column-window macros, 2.40% elsewhere; VSS within the limit | P6, whole sign-off |
 | DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
@@ -54,17 +54,18 @@ Closed (landed and passing):
 - the cancel check on the patch-buffer reads, the request issue and the lane valids, each assertion seen to fire on a fault patch;
 - constraints for `func` and `shift`, the flow from synthesis to GDS with a saved database per stage and content stamps, scan stitching by clock-gate group, clock-gate clones, the SRAM clock taps after the tree, repair on the global routes, a final stage that keeps the L-shaped die's own obstructions, `make views` for the hand-off views, and the project's own checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`);
 - the size check: the locked ceiling is 352,000 cells, twice the 176,000 that synthesis gives at 16 lanes, and the check passes on the synthesized netlist (166,966 cells as it counts them); the plan's cell budget is the measured size;
-- global routing without overflow (runs P5, P6 and P9 to P12), and timing at global routing within 4 ps of met (run P12);
-- the SRAM clock advance within 40 to 55 ps at FF for all ten macros after the tree's repair (run P12);
+- global routing without overflow (runs P5, P6, P9 to P12 and P14), and timing at global routing within 3 ps of met (run P14);
+- the SRAM clock advance within 40 to 55 ps at FF for all ten macros after the tree's repair (runs P12 to P14);
+- pin access in seconds at each routing stage, since every cell is padded by one site (runs P13 and P14);
 - the whole `signoff run` on the routed database of run P6, with every miss in `signoff/pending`; it passed the bench, coverage, mutants, gate-level simulation, equivalence with the synthesized netlist, structure, crossings, placement, grid, macros, power, parasitics, corners, SDC, constrained paths and exceptions;
 - the project's own checks on the routed design: utilization, Vt mix, pin edges, macros, routing layers and scan chains on the routed database, the gate-level scan shift simulation and the four-state reset simulation on the final netlist (run P6).
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - detailed routing to the router's own end, and with it everything measured on a routed database of the current flow: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match, gate-level simulation and equivalence; run P12's routing is described in the section Detailed routing of run P12 below;
 - the whole `signoff run` and `make signoff` from a clean clone, which have not run on the current flow, so neither has the release;
-- the router holds about 45 GB at the end of its first batch of 1,024 workers, whatever its thread count (run P10-R), so on this 47 GB machine it runs alone with swap; `scripts/route_memory.sh` adds swap where memory and swap together are under 64 GB; the per-worker footprint was not traced to its parts;
+- the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
 - the scan chains grouped by clock gate nearly double the scan wire (47.6 to 93.0 mm on run P10's placement), most of it in the neighbor store, whose entries' bits are spread over the whole store; its effect on routing has been read only at global routing (1,502,814 um against 1,476,413 in P10);
-- setup at placement in run P11 was −45.1 ps at interpolator `vertical_part_q` registers (+23.0 ps in P10); the tree stage repaired it, and the cause was not traced;
+- setup at placement was −45.1 ps in run P11 and −46.9 ps in run P13 at interpolator `vertical_part_q` registers (+23.0 ps in P10); the tree stage repaired it, and the cause was not traced;
 - the hold ECO on the routed database (`make eco`) ends its detailed routing after iteration 1 (`ECO_ROUTE_END_ITERATION`), and its own routing has never finished (run P8); the default flow does not use it;
 - views: `make views` has run once, on a globally routed stand-in; extraction, the SPEF views and the GDS copy have not run on a routed database, and the Liberty models carry no OCV derate, so the SoC must add the margins that `doc/integration.rst` gives;
 - figures of run P6 that no later run has replaced: DRC (683 M7 width markers, which the M7 and M8 straps since run P9 answer), IR drop (3.15% on VDD in a strip that the row cut since run P9 removes), LVS (200 shorts from unfinished routing), port skew (3 registers 49.7 ps late against 42.1 ps) and slew (86 pins over 0.32 ns);
@@ -73,11 +74,13 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the stores' immediate assertions fire before reset has acted when the bench starts from random register values with some seeds; they judge nothing after reset, and gate-level runs carry no assertions;
 - the request check rests on three bench events in which the request register was free when a cancel came, so a bench case that cancels then would make it stronger;
 - the scan enable is a chain of about 70 buffers with about 2.2 ns of insertion (run P4), which the 10 ns shift period allows;
-- continuous integration: on five cores of a machine shared with a flow run (3 for the flow, 2 for the bench), a clean clone took 28.2 minutes before the early run was moved beside sizing and legalization and 28.4 minutes after it. The part after global placement fell from 9.1 to 6.5 minutes, but the stages up to its end, which the change does not touch, took 2.8 minutes longer in the second run. Synthesis (6 to 7 minutes, single-threaded, with ABC run module by module) and timing-driven global placement (10 to 12 minutes, about half of it in the two repair passes) leave no room for the 20 minutes aimed at, unless the flow itself changes.
+- continuous integration: `.ci/run` on a clean clone of commit 4efbd19 (9 cores for the flow, 6 for the bench, as it asks) took 24.3 minutes and passed, on this machine while run P14's tree stage and global routing ran beside it. Synthesis (about 7 minutes, single-threaded, with ABC run module by module) and timing-driven global placement (about 10 minutes, half of it in its two repair passes) take most of it, so the 20 minutes aimed at are not reached without changing the flow itself.
 
-### Detailed routing of run P12
+### Detailed routing of runs P13 and P14
 
-The router ran to no bound at 12 threads on run P12's globally routed database (route stage of commit 335c6bc). Pin access took 13 minutes and the first iteration 1 h 36 min, with the router at up to 48.6 GB and up to 13 GB paged out, and it left 69,431 violations, 23% more than run P6's first iteration, M2 end-of-line keep-out the largest class (19,626). The second iteration reached 10% after 20 minutes, which put the router's end many hours away, so the run was stopped. No routed database of the current flow exists. The likeliest cause of the rise, the scan wire that grouping the chains by gate added in the neighbor store, was not isolated. The next run must cut the first iteration's violations before routing again (`runs/p11_gate_clones.rst`, section What was not done).
+Runs P13 and P14 were built from synthesis on a new machine. Padding every cell by one site in detailed placement took the router's pin access from 13 to 16 minutes per routing stage to seconds (535 unique instances instead of tens of thousands). Larger global-route reserves on M2 to M4 (run P13) cut the router's first-iteration violations by a third at equal progress, but made global routing detour nets around the neighbor store by up to 80 um, so that setup stood at −165.5 ps after the repair on the routes; with the store relieved they still gave −372.4 ps before repair, so they are not in the flow. A partial blockage over the neighbor store during global placement (run P14) lowered its cell density from 55 to 66% to 38 to 57% of the rows, and P14 reached global routing within 3 ps of met at both corners. Its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet.
+
+The router's memory grows through each iteration: P13's first iteration was stopped by the kernel at 54 GB of memory and swap together, and P14's reached 59.5 GB, 18.6 GB of it in swap. `make route` therefore asks for 80 GB of memory and swap together (`scripts/route_memory.sh`), which on this 47 GB machine means about 34 GB of swap. After the first iteration 62% of the violations lie on M2, a fifth in the neighbor store (a thirteenth of the cells) and two fifths in the interpolator, and on M3 and M4 they gather under the via stacks of the grid's M5 straps, every 5.4 um (`runs/p14_store_relief.rst`, with the picture `doc/figures/p14_drc_iter0.png`).
 
 ## Running it
 
@@ -85,11 +88,11 @@ The project needs the `signoff` command installed on the machine (the project's 
 
     make test
 
-is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model and runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,coverage,mutants` on `BENCH_CORES` cores, both beside the flow, which runs through placement on `NUM_CORES`. `signoff run --early` starts on the global placement database while the cells are sized and legalized. The project's floorplan and scan checks and the flow check then run side by side on the placed database, with the grid of each supply checked in a run of its own. A clean clone took 28.4 minutes with 3 and 2 cores on a shared machine; `.ci/run` asks for 9 and 6.
+is the continuous-integration command (`.ci/run` calls it). It checks the generated cases against the model and runs `signoff run signoff/teesta_sdu.toml --only lock,design,bench,coverage,mutants` on `BENCH_CORES` cores, both beside the flow, which runs through placement on `NUM_CORES`. `signoff run --early` starts on the global placement database while the cells are sized and legalized. The project's floorplan and scan checks and the flow check then run side by side on the placed database, with the grid of each supply checked in a run of its own. `.ci/run` asks for 9 and 6 cores, and a clean clone of commit 4efbd19 took 24.3 minutes with them beside another flow run.
 
     make all
 
-runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` then runs the whole sign-off. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing runs to the router's own end and holds about 45 GB at the end of the first batch of each iteration, whatever its thread count (run P10-R), so `make route` first runs `scripts/route_memory.sh`, which adds a swap file (as root) where memory and swap together are under 64 GB; on a 48 GB machine the router runs alone. `make views` builds the hand-off views from the final database (`doc/integration.rst`), and `make all` and `make signoff` build them too. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (hold and slew ECO on the routed database; `make final FINAL_INPUT=5_5_eco` then builds on it, where plain `make final` reads `5_route.odb`; this switch has not yet run), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
+runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` then runs the whole sign-off. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing runs to the router's own end and grew to 59.5 GB of memory and swap together in its first iteration (run P14), so `make route` first runs `scripts/route_memory.sh`, which adds a swap file (as root) where memory and swap together are under 80 GB; on a 48 GB machine the router runs with no other flow beside it. `make views` builds the hand-off views from the final database (`doc/integration.rst`), and `make all` and `make signoff` build them too. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (hold and slew ECO on the routed database; `make final FINAL_INPUT=5_5_eco` then builds on it, where plain `make final` reads `5_route.odb`; this switch has not yet run), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
 
 ## Layout of the repository
 

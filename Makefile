@@ -285,6 +285,29 @@ reset-sim:
 signoff: views
 	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --out $(WORK)/signoff
 
+# TIMING RECORD OF THE COST LOOP AND THE CANCEL FANOUT
+# Setup at slow and hold at fast, in func, one corner a run, on the
+# parasitics of the sign-off's extraction (LOOP_SPEF_slow, LOOP_SPEF_fast;
+# left empty, placement estimates stand in and the summary says so).
+LOOP_DB ?= $(RESULTS)/6_final.odb
+LOOP_SPEF_slow ?=
+LOOP_SPEF_fast ?=
+LOOP_OUT := $(REPORTS)/loop_timing
+.PHONY: loop-timing
+loop-timing:
+	@mkdir -p $(LOOP_OUT)
+	@rm -f $(LOOP_OUT)/*.json
+	@{ echo "database: $(LOOP_DB)"; \
+	  echo "slow parasitics: $(or $(LOOP_SPEF_slow),placement estimate, not an extraction)"; \
+	  echo "fast parasitics: $(or $(LOOP_SPEF_fast),placement estimate, not an extraction)"; } > $(LOOP_OUT)/spef.txt
+	@for corner in slow fast; do \
+	  SDU_LOOP_CORNER=$$corner SDU_LOOP_DB=$(LOOP_DB) SDU_LOOP_SDC=$(CURDIR)/constraints/func.sdc \
+	  SDU_LOOP_SPEF=$$( [ $$corner = slow ] && echo '$(LOOP_SPEF_slow)' || echo '$(LOOP_SPEF_fast)' ) \
+	  SDU_LOOP_OUT=$(LOOP_OUT) SDU_FLOW_DIR=$(CURDIR)/flow \
+	  $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/loop_timing.tcl RUN_LOG_NAME_STEM=8_loop_timing_$$corner run || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/loop_timing.py $(LOOP_OUT) | tee $(LOOP_OUT)/summary.txt
+
 # Unconstrained endpoints, names that match nothing, illegal macros and
 # unconnected supplies, on the placed database. The grid of each supply is
 # checked in a run of its own beside the rest, since each takes over a

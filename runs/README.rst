@@ -22,6 +22,7 @@ P12   a1b6d16    global route −2.0      −4.0          −3.5       0        
 P13   a1b6d16    route trial  −165.5    −5,540.6      −6.9       0          n/a   28,051 um2   whole flow from synthesis on a new machine with cells padded one site in detailed placement and global-route reserves of 0.55, 0.45 and 0.35 on M2 to M4: pin access fell from 13 to 16 minutes to 5 s, but global routing needed 30 extra iterations and detoured neighbor-store nets by up to 80 um; the router's first iteration, bounded, had a third fewer violations than P12's at the same progress and was stopped by the kernel at 80% (54 GB); record ``p13_padding_reserves.rst``
 P14   a1b6d16    route        −3.0      −8.8          −2.6       0          n/a   28,040 um2   P13's netlist and floorplan, platform reserves again, a partial blockage of 85% over the neighbor store during global placement; global routing in three extra iterations within 3 ps of met; the router's first iteration left 65,717 violations (P12: 69,431), 62% on M2, a fifth in the neighbor store; then 9,782, 7,261 and 582 after iterations 1 to 3, and was stopped with the working session in iteration 4 with no routed database; record ``p14_store_relief.rst``
 P15   a1b6d16    grt trial    −372.4    −89,809.1     −81.8      0          n/a   28,040 um2   P14's tree-stage database routed globally with P13's M2 to M4 reserves: 14 extra iterations, still congested in the neighbor store, figures before any repair; stopped; record ``p14_store_relief.rst``
+P16   a1b6d16    route        −3.0      −8.8          −2.6       0          0     28,051 um2   P14's flow (commit 7341d7a) rebuilt from synthesis at 14 threads, the same figures to global routing and the same first two router counts; the router ran to its own end in 2 h 25 min (nine iterations, 0 violations, 64.5 GB with swap), final stage and ``make check-final`` passed; slack shown is the global-route figure, since the sign-off's extraction has not run; record ``p16_converged_route.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 
 Stage times
@@ -43,6 +44,9 @@ detailed routing, pin access  14      2 s         4.5 GB   P14, cells padded (12
 detailed routing, iteration 0 10      over 35 min 54 GB    P13, stopped by the kernel at 80% with 16 GB paged out
 detailed routing, iteration 0 14      37 min 13 s 59.5 GB  P14, 18.6 GB of it paged out
 detailed routing, iter. 1-3   14      1 h 44 min  64.1 GB  P14 (58, 29 and 17 min), 23.3 GB of it paged out
+detailed routing, to its end  14      2 h 28 min  64.5 GB  P16, nine iterations to 0 violations, 21.9 GB of it paged out
+synthesis to global routing   1-14    43 min      6.4 GB   P16 (synthesis 4 min 48 s, placement 10 min 40 s, tree 16 min 34 s, global routing 9 min 42 s)
+final stage and GDS           14      10 min      not read P16, about
 detailed routing, iteration 0 12      1 h 36 min  48.6 GB  P12, earlier machine, with up to 13 GB paged out
 whole sign-off                8 jobs  2 h 57 min  not read P6, earlier machine, shared with another run
 ============================= ======= =========== ======== =============================================================

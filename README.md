@@ -4,15 +4,15 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 ![routed teesta-sdu](doc/figures/route.png)
 
-Routed database of run P6 (`5_route.odb`; RTL of commit a1b6d16, flow of commit f42fc8e), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
+Final database of run P16 (`6_final.odb`; RTL of commit a1b6d16, flow of commit 7341d7a, routed by the router to its own end with no violation), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, and the rows of `signoff/pending` stand. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16), whose routed layout the picture shows. The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
+The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, and the rows of `signoff/pending` stand. Run P16 (record `runs/p16_converged_route.rst`) routed the current flow to the router's own end with no violation and passed the project's own checks on the final database, but the whole sign-off, the views and the loop's timing record on it have not yet run. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
 
 The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet (section Detailed routing of runs P13 and P14 below).
 
 ## Targets and results
 
-Figures of run P6 are from the project's own checks on its routed database or from its tree stage, and figures of runs P9 and P10 from their tree and global-routing stages, as each row says; the runs' own lines are in `runs/`.
+Figures of run P16 are from its routing and final stages and the project's own checks on its final database (flow of commit 7341d7a, figures landed with the commit that adds `runs/p16_converged_route.rst`). Figures of run P6 are from the project's own checks on its routed database or from its tree stage, and figures of runs P9 and P10 from their tree and global-routing stages, as each row says; the runs' own lines are in `runs/`.
 
 | target | limit | measured | run / commit |
 |---|---|---|---|
@@ -32,9 +32,9 @@ Figures of run P6 are from the project's own checks on its routed database or fr
 | routing layers | signals M1 to M7, M8 and M9 for power | signal wiring on M1 to M7 only, supply straps to M9; check passes on the routed database | P6 |
 | macros | the ten SRAM macros at full size, never turned | 11,842 um2; R0 and MY only, lane channels 32.41 um; check passes on the routed database | P6 |
 | cells | at most 352,000 after synthesis (twice the 176,000 measured at 16 lanes; the requirements' 50,000 was an estimate) | P10: 177,413 after synthesis, 198,693 standard cells after the tree; P6: 176,141 after synthesis, 189,418 routed; the size check passes on P10's synthesized netlist (166,966 cells as it counts them, against 352,000) | P10, `--only size` |
-| scan | core and ring chains apart, none ending on a synchronizer; every chain shifts | 8 chains, 29,286 scan flops, check passes on the routed database; the gate-level shift simulation passes on the final netlist (`SCAN SHIFT PASS: 8 chains, 29286 flops`) | P6 |
-| reset | no valid or ready output unknown after reset (four-state simulation) | passes on the final netlist: 9 control outputs known from reset cycle 4 | P6 |
-| detailed routing | no violation | current flow: run P14's router, to no bound, left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet; P6: 4,834 violations in the router's count after three iterations (bounded), and sign-off's routing check found 3,671 in 31 rules, 402 of them shorts | P14, flow of commit 7341d7a; P6 |
+| scan | core and ring chains apart, none ending on a synchronizer; every chain shifts | 8 chains, 29,275 scan flops, check passes on the routed database; the gate-level shift simulation passes on the final netlist (`SCAN SHIFT PASS: 8 chains, 29275 flops`) | P16 (P6: 29,286 flops) |
+| reset | no valid or ready output unknown after reset (four-state simulation) | passes on the final netlist: 9 control outputs known from reset cycle 4 | P16, P6 |
+| detailed routing | no violation | 0 violations in the router's own count after nine iterations to its own end (2 h 25 min at 14 threads, 64.5 GB of memory and swap); the sign-off's routing check has not yet run on it (P6: 3,671 after three bounded iterations) | P16, flow of commit 7341d7a |
 | static IR drop | within 2.5% per rail | VDD 3.15% (22 mV) at one strip of two rows between the west column-window macros, 2.40% elsewhere; VSS within the limit | P6, whole sign-off |
 | DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
@@ -58,11 +58,13 @@ Closed (landed and passing):
 - the SRAM clock advance within 40 to 55 ps at FF for all ten macros after the tree's repair (runs P12 to P14);
 - pin access in seconds at each routing stage, since every cell is padded by one site (runs P13 and P14);
 - the whole `signoff run` on the routed database of run P6, with every miss in `signoff/pending`; it passed the bench, coverage, mutants, gate-level simulation, equivalence with the synthesized netlist, structure, crossings, placement, grid, macros, power, parasitics, corners, SDC, constrained paths and exceptions;
-- the project's own checks on the routed design: utilization, Vt mix, pin edges, macros, routing layers and scan chains on the routed database, the gate-level scan shift simulation and the four-state reset simulation on the final netlist (run P6).
+- the project's own checks on the routed design: utilization, Vt mix, pin edges, macros, routing layers and scan chains on the routed database, the gate-level scan shift simulation and the four-state reset simulation on the final netlist (run P6, and run P16 on the current flow);
+- detailed routing to the router's own end with no violation (run P16: nine iterations, 2 h 25 min at 14 threads).
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
-- detailed routing to the router's own end, and with it everything measured on a routed database of the current flow: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match, gate-level simulation and equivalence; run P12's routing is described in the section Detailed routing of run P12 below;
-- the whole `signoff run` and `make signoff` from a clean clone, which have not run on the current flow, so neither has the release;
+- everything measured by the sign-off on a routed database of the current flow, now that run P16 routes to the router's own end with no violation: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match, gate-level simulation and equivalence; run P12's routing is described in the section Detailed routing of run P12 below;
+- the whole `signoff run` and `make signoff` from a clean clone, which have not run on the current flow, so neither has the release; the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
+- the utilization check counts fill cells, so on the final database it reads 97.64% (run P16) and passes without measuring the target; it is meaningful only before fill;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
 - the scan chains grouped by clock gate nearly double the scan wire (47.6 to 93.0 mm on run P10's placement), most of it in the neighbor store, whose entries' bits are spread over the whole store; its effect on routing has been read only at global routing (1,502,814 um against 1,476,413 in P10);
 - setup at placement was −45.1 ps in run P11 and −46.9 ps in run P13 at interpolator `vertical_part_q` registers (+23.0 ps in P10); the tree stage repaired it, and the cause was not traced;

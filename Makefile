@@ -190,6 +190,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(call tree_sdc,6_final.sdc)
 	$(ORFS) do-gds
 
+# The final stage writes 6_final.odb beside the GDS; a clean build reaches
+# it through the GDS rule.
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
+	@test -s $@ || { echo "final: $@ is missing or empty after the final stage"; exit 1; }
+
 # HAND-OFF VIEWS
 # Each corner is loaded alone in an OpenROAD run of its own: with both
 # loaded, the fast model takes the slow corner's clock-to-output. The views

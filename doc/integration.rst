@@ -40,6 +40,13 @@ Resets and the stream partners
 - A core reset alone keeps the ring node and its settings. The unit pulls the picture's settings again for the first descriptor, which waits in the unit's input register until they arrive.
 - ``ring_rst_n`` resets only the ring node and its settings store. The unit keeps working on the settings it already holds.
 
+The first cycles of a reset and after it, read from the RTL (``sdu_reset_sync`` and the registered ready outputs) and seen in the four-state reset simulation of the final netlist:
+
+- Each reset pin goes through a two-flop synchronizer in its own domain, and both of its edges take that path, since the scan flops have no asynchronous reset. The unit's registers take their reset values at the third rising edge of the domain's clock after the pin falls (the fourth, if the first stage resolves late), and its outputs hold no unknown from then on. The reset simulation sees every valid and ready output known from the fourth ``clk`` cycle of the reset.
+- After the pin rises, the synchronized reset ends after the second rising edge. Every ready output (``desc_ready``, ``src_ready``, ``mvf_ready``, ``nwb_ready``, ``ref_rsp0_ready``, ``ref_rsp1_ready``) is a register that is low in reset and can first be high after the third rising edge after ``rst_n`` rises (the fourth, if the first stage resolves late). A partner may therefore drive its valid from the first cycle after reset; nothing transfers before the unit's ready rises.
+- ``dec_valid`` and ``ref_req_valid`` stay low until a descriptor has been accepted. Its first reference request leaves within 14 cycles of the acceptance when the unit holds the picture's settings and nothing contends (teesta-sdu plan, Temporal latency).
+- ``ring_rst_n`` acts alike on ``ring_clk``: the ring node takes its reset at the third ``ring_clk`` edge after the pin falls and leaves it after the third edge after the pin rises, which the four-cycle rule for ``ring_in_valid`` below covers.
+
 Reference cache
 ---------------
 
@@ -75,6 +82,27 @@ The ring master must follow these rules:
 - After a ring reset, write both sets again. The node's sets are invalid until then, while the unit goes on with the sets it holds.
 
 A picture's settings may arrive after its first descriptor. That descriptor then waits in the unit's input register with ``desc_ready`` low, and the unit repeats its pull until the set with the wanted tag is valid. A late set therefore stalls the encoder but loses nothing.
+
+Scan
+----
+
+The macro has eight scan chains, stitched after placement (``flow/scan_stitch.tcl``), with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge beside ``scan_en``:
+
+======== =========== ============= ====================================================
+chain    clock       flops         contents
+======== =========== ============= ====================================================
+0 to 6   ``clk``     4,122 to 4,125 every ``clk`` flop, cut into seven strips by x
+7        ``ring_clk`` 412          the ring node and its settings store
+======== =========== ============= ====================================================
+
+The lengths are those of the current flow's placement, which the routed run P16 kept (29,275 scan flops in all, 143 clock gates, every gate's test enable on ``scan_en``). Within a chain the flops are grouped by the clock gate that drives them, so that a shift hop stays inside one gated subtree. No chain ends on a synchronizer's first stage. The scan flops have only an inverted output, so a chain may invert between ``scan_in`` and ``scan_out``; the gate-level shift simulation of the final netlist derives each chain's length and polarity from the netlist and checks every bit out against the bit shifted in (run P16: ``SCAN SHIFT PASS: 8 chains, 29275 flops``).
+
+Hookup and timing:
+
+- ``scan_en`` high opens every clock gate and selects the scan input of every flop. It is a plain input with no synchronizer; the tester holds it steady around each shift edge. In ``func`` it is held low.
+- Shift runs both clocks at 10 ns (``constraints/shift.sdc``), with 2 ns of input and output delay at each scan and functional port, counted from the mean register clock arrival of the port's clock. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``; the two never meet, so the clocks may stay asynchronous in shift.
+- ``scan_en`` reaches the flops through a buffer tree of about 2.2 ns of insertion (run P4), which the 10 ns shift period allows; leave at least one shift cycle between a change of ``scan_en`` and the next capture or shift edge.
+- Shift does not depend on the resets, since every flop takes its scan input while ``scan_en`` is high. The reset synchronizers' flops are on the chains too (the core's first stage opens chain 6), so the internal resets follow the shifted contents; apply a functional reset of both domains after a scan session, before functional use.
 
 Pins, layers and power
 ----------------------

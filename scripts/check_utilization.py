@@ -6,25 +6,31 @@ from layout import box, fail, finish, is_standard_cell, load, outline, polygon_a
 
 TARGET = 53.0                  # starting utilization over the L-shaped core, percent
 TOLERANCE = 1.0                # the outline steps by 1.62 um in height
+FILL_PREFIXES = ("FILLER", "DECAP")  # the final stage's fill and decap cells
 
 
 def measure(path):
     db, block = load(path)
     core = polygon_points(block, block.getCoreAreaPolygon())
     core_area = polygon_area(core)
-    cells = taps = macros = 0.0
+    cells = taps = macros = fill = 0.0
     for inst in block.getInsts():
         x0, y0, x1, y1 = box(block, inst)
         area = (x1 - x0) * (y1 - y0)
+        name = inst.getMaster().getName()
         if inst.getMaster().isBlock():
             macros += area
-        elif inst.getMaster().getName().startswith("TAPCELL"):
+        elif name.startswith("TAPCELL"):
             taps += area
+        elif name.startswith(FILL_PREFIXES):
+            fill += area
         elif is_standard_cell(inst):
             cells += area
+    # Fill and decap cells fill what is left of the rows, so they are
+    # reported apart and left out of the utilization.
     percent = 100 * (cells + taps + macros) / core_area
     print(f"{Path(path).name}: core {core_area:.0f} um2, cells {cells:.0f}, taps {taps:.0f}, "
-          f"macros {macros:.0f} um2, utilization {percent:.2f}%")
+          f"macros {macros:.0f} um2, utilization {percent:.2f}% (fill and decap {fill:.0f} um2 apart)")
     return block, core, percent
 
 

@@ -27,7 +27,7 @@ ports                                           edge     external
 ``ring_*``                                      south    5 ns on ``ring_clk``
 =============================================== ======== ===========
 
-The reference channels have the tightest budget because the cache abuts the notch. Its output and input registers should stand at the notch edge. The Liberty models carry the macro's own clock insertion delay, so the SoC balances its tree against the model's latency and not against the pin.
+The reference channels have the tightest budget because the cache abuts the notch. Its output and input registers should stand at the notch edge. The Liberty models carry the macro's own clock insertion delay, so the SoC balances its tree against the model's latency and not against the pin. The current flow's tree gives a mean register clock arrival of 592.2 ps at SS and 360.7 ps at FF from the ``clk`` pin (run P14 after the tree, on placement parasitics, the last figure measured); the routed block's figure comes with the views of the signed-off database, and the top must balance to the latency in those views, not to these numbers.
 
 Resets and the stream partners
 ------------------------------
@@ -88,12 +88,12 @@ Scan
 
 The macro has eight scan chains, stitched after placement (``flow/scan_stitch.tcl``), with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge beside ``scan_en``:
 
-======== =========== ============= ====================================================
-chain    clock       flops         contents
-======== =========== ============= ====================================================
-0 to 6   ``clk``     4,122 to 4,125 every ``clk`` flop, cut into seven strips by x
-7        ``ring_clk`` 412          the ring node and its settings store
-======== =========== ============= ====================================================
+======== ============ ============== ====================================================
+chain    clock        flops          contents
+======== ============ ============== ====================================================
+0 to 6   ``clk``      4,122 to 4,125 every ``clk`` flop, cut into seven strips by x
+7        ``ring_clk`` 412            the ring node and its settings store
+======== ============ ============== ====================================================
 
 The lengths are those of the current flow's placement, which the routed run P16 kept (29,275 scan flops in all, 143 clock gates, every gate's test enable on ``scan_en``). Within a chain the flops are grouped by the clock gate that drives them, so that a shift hop stays inside one gated subtree. No chain ends on a synchronizer's first stage. The scan flops have only an inverted output, so a chain may invert between ``scan_in`` and ``scan_out``; the gate-level shift simulation of the final netlist derives each chain's length and polarity from the netlist and checks every bit out against the bit shifted in (run P16: ``SCAN SHIFT PASS: 8 chains, 29275 flops``).
 
@@ -112,7 +112,7 @@ Pin edges and layers are those of the plan (Floorplan, Pins). The notch's two in
 - ``ref_rsp0_*`` on the vertical inner edge, on M4 and M6,
 - ``ref_rsp1_*`` and ``ref_req_*`` on the horizontal inner edge, on M5 and M7.
 
-Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget.
+Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The last measurement of the macro's own share is that of run P6, with the workload's activity and 3 mW per active SRAM: 3.15% on VDD in one strip of two rows between the west column-window macros and at most 2.40% elsewhere, so the block used more than the whole 2.5% there. The flow has cut those rows since run P9, and the drop of the current flow's routed design has not yet been measured; until it is, the SoC should plan for the block's drop at 2.5% per rail and keep its own drop to the pins out of that figure.
 
 Hand-off views
 --------------

@@ -23,6 +23,7 @@ P13   a1b6d16    route trial  −165.5    −5,540.6      −6.9       0        
 P14   a1b6d16    route        −3.0      −8.8          −2.6       0          n/a   28,040 um2   P13's netlist and floorplan, platform reserves again, a partial blockage of 85% over the neighbor store during global placement; global routing in three extra iterations within 3 ps of met; the router's first iteration left 65,717 violations (P12: 69,431), 62% on M2, a fifth in the neighbor store; then 9,782, 7,261 and 582 after iterations 1 to 3, and was stopped with the working session in iteration 4 with no routed database; record ``p14_store_relief.rst``
 P15   a1b6d16    grt trial    −372.4    −89,809.1     −81.8      0          n/a   28,040 um2   P14's tree-stage database routed globally with P13's M2 to M4 reserves: 14 extra iterations, still congested in the neighbor store, figures before any repair; stopped; record ``p14_store_relief.rst``
 P16   a1b6d16    route        −3.0      −8.8          −2.6       0          0     28,051 um2   P14's flow (commit 7341d7a) rebuilt from synthesis at 14 threads, the same figures to global routing and the same first two router counts; the router ran to its own end in 2 h 25 min (nine iterations, 0 violations, 64.5 GB with swap), final stage and ``make check-final`` passed; slack shown is the global-route figure, since the sign-off's extraction has not run; record ``p16_converged_route.rst``
+P17   a1b6d16    route        −3.0      −8.8          −2.6       0          n/a   not read     ``make signoff`` from a clean clone of commit 0ca0d15 (flow of commit 7341d7a) at 14 threads, on a machine of the same kind 2 to 2.7 times slower than P16's; the same figures as P14 and P16 to global routing; RTL match, equivalence and gate-level runs pass on its placed database; slack shown is the global-route figure; record ``p17_clean_clone.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 
 Stage times
@@ -49,6 +50,11 @@ synthesis to global routing   1-14    43 min      6.4 GB   P16 (synthesis 4 min 
 final stage and GDS           14      10 min      not read P16, about
 detailed routing, iteration 0 12      1 h 36 min  48.6 GB  P12, earlier machine, with up to 13 GB paged out
 whole sign-off                8 jobs  2 h 57 min  not read P6, earlier machine, shared with another run
+synthesis                     1       12 min 47 s 0.7 GB   P17, a slower machine of the same kind (2.66 times P16)
+placement                     14      26 min 14 s 3.1 GB   P17 (global placement 19 min 23 s)
+tree stage                    14      32 min 5 s  4.3 GB   P17
+global routing and repair     14      20 min 45 s 6.4 GB   P17
+RTL match, placed database    3 jobs  30 min 49 s not read P17, beside the tree stage (equivalence 3 min 53 s, gate-level runs 21 min 4 s)
 ============================= ======= =========== ======== =============================================================
 
 Runs P13 on were made on a new machine, about 1.8 times faster single-threaded than the earlier one (synthesis), so times before and after P13 do not compare. Padding the cells took pin access from a quarter of an hour per routing stage to seconds. Detailed routing and the whole sign-off take most of the time, and the router pages once it passes the machine's memory. A ``make signoff`` has not yet been timed, since no run of the current flow has reached the router's end.

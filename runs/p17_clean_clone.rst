@@ -1,0 +1,48 @@
+Run P17: make signoff from a clean clone, on a slower machine of the same kind
+==============================================================================
+
+Run P17 is ``make signoff NUM_CORES=14`` in a fresh clone of commit bf0dc79 with an empty build folder, the first attempt at the release run. Its first start stopped at once::
+
+    make: *** No rule to make target '.../build/teesta_sdu/results/6_final.odb', needed by '.../build/teesta_sdu/stamps/views.sha'.  Stop.
+
+since the views' stamp names ``6_final.odb``, which the final stage writes beside ``6_final.gds`` but which no rule named as a target. Commit 0ca0d15 adds that rule (it checks that the database is there and not empty after the final stage), and ``make -n signoff`` on an empty build folder then lists every stage from synthesis to the views and the sign-off. The run was started again from a fresh clone of that commit, with the flow of commit 7341d7a unchanged, on the machine alone but for the checks named below.
+
+Stage times on this machine
+---------------------------
+
+This machine is of the same kind as that of run P16 (15 cores, 47 GB), but the same stages took 2 to 2.7 times as long, single-threaded and multi-threaded alike (the flow's own ``Elapsed time`` lines):
+
+============================= =========== =========== =====
+stage                         P17         P16         ratio
+============================= =========== =========== =====
+synthesis (Yosys)             12 min 47 s 4 min 48 s  2.66
+floorplan, macros, taps, grid 2 min 29 s  about 1 min
+placement                     26 min 14 s 10 min 40 s 2.46
+of it, global placement       19 min 23 s 7 min 43 s  2.51
+tree stage                    32 min 5 s  16 min 34 s 1.94
+global routing and repair     20 min 45 s 9 min 42 s  2.14
+============================= =========== =========== =====
+
+The flow itself gave the same figures as runs P14 and P16 at every stage read: the tree stage's repair ended at setup −3.2 ps, hold +14.6 ps with 2,292 hold buffers, and global routing with its repair at::
+
+    worst slack max -46.5    tns max -1896.4    worst slack min -13.4    tns min -48.0   (before the repair on the routes)
+    worst slack max -3.0     tns max -8.8       worst slack min -2.6     tns min -4.6    (after it)
+
+At these ratios detailed routing, 2 h 28 min in P16, takes about 5 to 6 hours here, so the clean-clone ``make signoff`` needs about 8 hours before the sign-off itself starts, against about 3 h 15 min to the final stage in P16. The requirement that it finish within six hours is therefore met, if at all, only on a machine as fast as P16's; on this one it is not, and the route alone does not fit into a working session together with the stages before it.
+
+RTL match on the current flow's placed database
+-----------------------------------------------
+
+Beside the tree stage, ``signoff run --only rtl,equiv,gatesim -D stage=3_place`` (3 jobs) checked the placed database of this run, which no check of the sign-off had read for the current flow before (run P6's routed database, of an older flow, failed the RTL match on 4,707 registers)::
+
+    PASS  equiv        6 of 6 items passed, 233 s
+    PASS  gatesim      20 of 20 items passed, 1264 s
+    PASS  rtl          7 of 7 items passed, 1849 s
+            note: not a full proof: 213 of 90180 compare points rest on 20000 random cycles (u_back.u_interp.g_group[0].vertical_part_q[0][31], ...)
+
+The RTL match proved 29,414 of 29,627 registers' next states, every output, clock, reset and macro input, and found no difference in 64 random runs of 20,000 cycles; equivalence with the synthesized netlist proved all 29,276 registers. All three compare with ``scan_en`` = 0 and leave the scan outputs out, as the tool notes. These are placement figures: the routed netlist of this flow has not yet been checked.
+
+Not run
+-------
+
+Detailed routing started at 19:17 and had not ended when this record was written. The final stage, the views, the whole sign-off, ``make check-final`` and ``make loop-timing`` have not run in this run.

@@ -38,7 +38,7 @@ Figures of run P16 are from its routing and final stages and the project's own c
 | static IR drop | within 2.5% per rail | VDD 3.15% (22 mV) at one strip of two rows between the west column-window macros, 2.40% elsewhere; VSS within the limit | P6, whole sign-off |
 | DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
-| RTL match | the final netlist matches the RTL | passes every item on the placed database of P10 (29,389 of 29,627 registers proved, 238 on 20,000 random cycles), after two synthesis fixes; failed on the routed design of P6 (4,707 of 27,748 registers); not yet run on a routed database of the current flow | P10, `--only rtl -D stage=3_place` |
+| RTL match | the final netlist matches the RTL | current flow: passes every item on the placed database (29,414 of 29,627 registers proved, 213 of 90,180 compare points on 64 random runs of 20,000 cycles), with equivalence to the synthesized netlist and all 20 gate-level runs; failed on the routed design of P6's older flow (4,707 of 27,748 registers); not yet run on a routed database of the current flow | P17, `--only rtl,equiv,gatesim -D stage=3_place`, commit 0ca0d15 |
 | port skew | registers at ports near their mean clock arrival | 3 of 1,205 port registers 49.7 ps late against 42.1 ps | P6, whole sign-off |
 | power with the workload's activity | reported | 123.4 mW (sign-off's `power`, SRAM power from their Liberty only) | P6, whole sign-off |
 
@@ -75,7 +75,7 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the stores' immediate assertions fire before reset has acted when the bench starts from random register values with some seeds; they judge nothing after reset, and gate-level runs carry no assertions;
 - the request check rests on three bench events in which the request register was free when a cancel came, so a bench case that cancels then would make it stronger;
 - the scan enable is a chain of about 70 buffers with about 2.2 ns of insertion (run P4), which the 10 ns shift period allows;
-- continuous integration: `.ci/run` on a clean clone of commit 4efbd19 (9 cores for the flow, 6 for the bench, as it asks) took 24.3 minutes and passed, on this machine while run P14's tree stage and global routing ran beside it. Synthesis (about 7 minutes, single-threaded, with ABC run module by module) and timing-driven global placement (about 10 minutes, half of it in its two repair passes) take most of it, so the 20 minutes aimed at are not reached without changing the flow itself.
+- continuous integration: `.ci/run` passed on commit bf0dc79 in 22 min 3 s (the CI service's own time), and a clean clone of commit 4efbd19 took 24.3 minutes here while run P14's tree stage and global routing ran beside it. Synthesis (about 7 minutes, single-threaded, with ABC run module by module) and timing-driven global placement (about 10 minutes, half of it in its two repair passes) take most of it, so the 20 minutes aimed at are not reached without changing the flow itself.
 
 ### Detailed routing of runs P13 and P14
 

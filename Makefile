@@ -286,8 +286,10 @@ scan-sim:
 reset-sim:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/reset_sim.py $(RESULTS)/6_final.v --work $(WORK)/gate/reset
 
-# The whole sign-off run on the routed design.
-signoff: views
+# The whole sign-off run on the routed design. Its fault checks read the
+# views, so the views come first, built three at a time.
+signoff: $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -j3 views
 	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --out $(WORK)/signoff
 
 # TIMING RECORD OF THE COST LOOP AND THE CANCEL FANOUT

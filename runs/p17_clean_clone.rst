@@ -42,6 +42,24 @@ Beside the tree stage, ``signoff run --only rtl,equiv,gatesim -D stage=3_place``
 
 The RTL match proved 29,414 of 29,627 registers' next states, every output, clock, reset and macro input, and found no difference in 64 random runs of 20,000 cycles; equivalence with the synthesized netlist proved all 29,276 registers. All three compare with ``scan_en`` = 0 and leave the scan outputs out, as the tool notes. These are placement figures: the routed netlist of this flow has not yet been checked.
 
+Hold and port skew at the reference response ports, read at global routing
+--------------------------------------------------------------------------
+
+The flow's global-routing timing (``make timing-grt`` on this run's ``5_1_grt.odb``, both corners loaded in one session, global routes' parasitics) names the two hold endpoints below zero: ``u_back/u_patch_seq/u_channel1/entry_tag[1][5]`` at −2.6 ps and ``entry_tag[0][5]`` at −2.0 ps, both fed from ``ref_rsp1_data``. The same database was then timed one corner a session, as the sign-off does, with ``constraints/func.sdc`` read after the database's own constraints (``make timing-ports``, ``flow/port_paths.tcl``, which loads one corner a run; reports in ``reports/port_paths/``). With the fast corner alone the two endpoints read +2.8 and +3.4 ps, and no path from the reference response ports is below zero; the worst is::
+
+    Startpoint: ref_rsp1_data[189] (input port clocked by clk)
+    Endpoint: u_back/u_patch_seq/u_channel1/entry_tag[1][5]$_DFFE_PP_
+       350.5 ^ u_front/u_temporal/c1_y[1][43]$_DFF_P_/CLK     (the port delay's reference pin)
+       441.8   data arrival time
+       341.0 ^ u_back/u_patch_seq/u_gate_hyp1/u_icg/GCLK
+       421.9 ^ u_back/u_patch_seq/u_channel1/entry_tag[1][5]$_DFFE_PP_/CLK
+       439.0   data required time
+         2.8   slack (MET)
+
+So the two-corner session reads hold about 5 ps worse here than the one-corner timing, as the closing notes of the sign-off tool warn for latencies mixed between corners; the sign-off's own figure on the extraction decides.
+
+The same report shows a port skew risk. The mean register clock arrival in this session is 373.9 ps at FF, and the registers of reference channel 1, behind the hypothesis gate ``u_gate_hyp1``, are clocked at about 422 ps, 48 ps after it, while the sign-off's bar for registers on port paths was 42.1 ps (5% of the period) in run P6. Channel 0's entry registers are clocked about 20 ps after the mean. At SS the same channel-1 register is clocked at 575.9 ps against a mean of 611.8 ps, 36 ps before it, so the register's offset from the mean swings by 84 ps between the corners against a window of ±42.1 ps, and moving the whole subtree earlier or later cannot bring both corners inside. The path to the gate is wire-heavy: a long clock wire (``wire19239``, a BUFx16f driving 36 fF, then ``clkbuf_leaf_6_clk`` at 76.3 ps at FF and 88.5 ps at SS) feeds a chain of five balancing buffers (``delaybuf_7`` to ``delaybuf_11``) ahead of the gate. Wire delay changes little between the corners (the kit has one set of RC rules), while the mean arrival, mostly cells, grows 1.64 times from FF to SS; this path grows only 1.37 times. The fix belongs in the tree stage: feed the hypothesis gates from a tap near them, so that their latency is made of cells like the rest of the tree, and then measure every port register's offset at both corners. It is not yet made. The same clock pin sees a slew of 58.9 ps at FF on the global routes' parasitics, behind a leaf buffer whose own output slew is 9.9 ps, so the leaf net ``clkbuf_4_5__f_u_back/u_patch_seq/gclk_hyp1`` (ten loads, 18.4 fF) is long; the sign-off's bar for clock-pin slew on ASAP7 is 60 ps at the typical corner, where a weaker driver than at FF most likely makes the slew larger, so that net is a clock slew risk as well.
+
 Not run
 -------
 

@@ -54,6 +54,7 @@ synthesis                     1       12 min 47 s 0.7 GB   P17, a slower machine
 placement                     14      26 min 14 s 3.1 GB   P17 (global placement 19 min 23 s)
 tree stage                    14      32 min 5 s  4.3 GB   P17
 global routing and repair     14      20 min 45 s 6.4 GB   P17
+detailed routing, iter. 0-2   14      3 h 39 min  47.7 GB  P17 (56, 103 and 60 min; 65,583, 9,723 and 7,379 violations), up to 25.1 GB paged out
 RTL match, placed database    3 jobs  30 min 49 s not read P17, beside the tree stage (equivalence 3 min 53 s, gate-level runs 21 min 4 s)
 ============================= ======= =========== ======== =============================================================
 

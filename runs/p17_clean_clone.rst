@@ -28,7 +28,7 @@ The flow itself gave the same figures as runs P14 and P16 at every stage read: t
     worst slack max -46.5    tns max -1896.4    worst slack min -13.4    tns min -48.0   (before the repair on the routes)
     worst slack max -3.0     tns max -8.8       worst slack min -2.6     tns min -4.6    (after it)
 
-At these ratios detailed routing, 2 h 28 min in P16, takes about 5 to 6 hours here, so the clean-clone ``make signoff`` needs about 8 hours before the sign-off itself starts, against about 3 h 15 min to the final stage in P16. The requirement that it finish within six hours is therefore met, if at all, only on a machine as fast as P16's; on this one it is not, and the route alone does not fit into a working session together with the stages before it.
+Detailed routing took 2.0 to 2.4 times P16's time in each iteration that ended (below), so the clean-clone ``make signoff`` needs about 7 h 30 min here before the sign-off itself starts (1 h 35 min to global routing, about 5 h 35 min of detailed routing, the final stage), against about 3 h 20 min in P16. The requirement that it finish within six hours is therefore met, if at all, only on a machine as fast as P16's; on this one it is not, and the route alone does not fit into a working session together with the stages before it.
 
 RTL match on the current flow's placed database
 -----------------------------------------------
@@ -60,7 +60,26 @@ So the two-corner session reads hold about 5 ps worse here than the one-corner t
 
 The same report shows a port skew risk. The mean register clock arrival in this session is 373.9 ps at FF, and the registers of reference channel 1, behind the hypothesis gate ``u_gate_hyp1``, are clocked at about 422 ps, 48 ps after it, while the sign-off's bar for registers on port paths was 42.1 ps (5% of the period) in run P6. Channel 0's entry registers are clocked about 20 ps after the mean. At SS the same channel-1 register is clocked at 575.9 ps against a mean of 611.8 ps, 36 ps before it, so the register's offset from the mean swings by 84 ps between the corners against a window of ±42.1 ps, and moving the whole subtree earlier or later cannot bring both corners inside. The path to the gate is wire-heavy: a long clock wire (``wire19239``, a BUFx16f driving 36 fF, then ``clkbuf_leaf_6_clk`` at 76.3 ps at FF and 88.5 ps at SS) feeds a chain of five balancing buffers (``delaybuf_7`` to ``delaybuf_11``) ahead of the gate. Wire delay changes little between the corners (the kit has one set of RC rules), while the mean arrival, mostly cells, grows 1.64 times from FF to SS; this path grows only 1.37 times. The fix belongs in the tree stage: feed the hypothesis gates from a tap near them, so that their latency is made of cells like the rest of the tree, and then measure every port register's offset at both corners. It is not yet made. The same clock pin sees a slew of 58.9 ps at FF on the global routes' parasitics, behind a leaf buffer whose own output slew is 9.9 ps, so the leaf net ``clkbuf_4_5__f_u_back/u_patch_seq/gclk_hyp1`` (ten loads, 18.4 fF) is long; the sign-off's bar for clock-pin slew on ASAP7 is 60 ps at the typical corner, where a weaker driver than at FF most likely makes the slew larger, so that net is a clock slew risk as well.
 
+Detailed routing on this machine
+--------------------------------
+
+Detailed routing (``make route``, 14 threads, with 34 GB of swap added by ``scripts/route_memory.sh``) started at 19:17. Pin access took 9 s. The first two iterations, against run P16's (``5_2_route.log`` of each)::
+
+    iteration 0:  [INFO DRT-0199]   Number of violations = 65583.   elapsed time = 00:56:04, peak = 47715.92 (MB)
+    iteration 1:  [INFO DRT-0199]   Number of violations = 9723.    elapsed time = 01:43:27
+    iteration 2:  [INFO DRT-0199]   Number of violations = 7379.    elapsed time = 00:59:30
+
+========== ============ ========== ============ ==========
+iteration  P17 elapsed  P17 count  P16 elapsed  P16 count
+========== ============ ========== ============ ==========
+0          56 min 4 s   65,583     28 min 18 s  65,717
+1          1 h 43 min   9,723      43 min 45 s  9,782
+2          59 min 30 s  7,379      25 min 9 s   7,261
+========== ============ ========== ============ ==========
+
+The router does not repeat P16 exactly on this machine: every stage before it gave the same figures to the last digit, but its first iteration left 134 violations fewer. Its counts stay within 2% of P16's after each of the three iterations. The second and third iterations took 2.4 times as long as in P16, more than the 2.0 of the first: memory in use stood at the machine's 47 GB from the first iteration on, with up to 25.1 GB paged out (``free`` every minute), and the processors were less than fully busy while the router paged (load average 7 to 14 of 14 threads).
+
 Not run
 -------
 
-Detailed routing started at 19:17 and had not ended when this record was written. The final stage, the views, the whole sign-off, ``make check-final`` and ``make loop-timing`` have not run in this run.
+Detailed routing was in its fourth iteration, after 3 h 40 min, when the working session had to land, and it ends with the session. At P16's remaining iterations (about 48 min) and this machine's ratio of 2.4, it would have needed about two hours more. The final stage, the views, the whole sign-off, ``make check-final`` and ``make loop-timing`` have not run in this run.

@@ -6,7 +6,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Final database of run P16 (`6_final.odb`; RTL of commit a1b6d16, flow of commit 7341d7a, routed by the router to its own end with no violation), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, and the rows of `signoff/pending` stand. Run P16 (record `runs/p16_converged_route.rst`) routed the current flow to the router's own end with no violation and passed the project's own checks on the final database, but the whole sign-off, the views and the loop's timing record on it have not yet run. Run P17 (record `runs/p17_clean_clone.rst`), a `make signoff` from a clean clone of commit 0ca0d15, rebuilt the flow to global routing with the same figures on a machine of the same kind that ran the stages before routing 2 to 2.7 times slower than P16's; its RTL match, equivalence and gate-level runs pass on the placed database, and its detailed routing (ITERS) had not ended when the working session had to land, so neither the sign-off nor the release has run. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
+The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, and the rows of `signoff/pending` stand. Run P16 (record `runs/p16_converged_route.rst`) routed the current flow to the router's own end with no violation and passed the project's own checks on the final database, but the whole sign-off, the views and the loop's timing record on it have not yet run. Run P17 (record `runs/p17_clean_clone.rst`), a `make signoff` from a clean clone of commit 0ca0d15, rebuilt the flow to global routing with the same figures on a machine of the same kind that ran the stages before routing 2 to 2.7 times slower than P16's; its RTL match, equivalence and gate-level runs pass on the placed database, and its detailed routing (65,583, 9,723 and 7,379 violations after its first three iterations, against P16's 65,717, 9,782 and 7,261, in 3 h 40 min against 1 h 37 min) had not ended when the working session had to land, so neither the sign-off nor the release has run. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
 
 The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet (section Detailed routing of runs P13 and P14 below).
 
@@ -39,7 +39,7 @@ Figures of run P16 are from its routing and final stages and the project's own c
 | DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
 | RTL match | the final netlist matches the RTL | current flow: passes every item on the placed database (29,414 of 29,627 registers proved, 213 of 90,180 compare points on 64 random runs of 20,000 cycles), with equivalence to the synthesized netlist and all 20 gate-level runs; failed on the routed design of P6's older flow (4,707 of 27,748 registers); not yet run on a routed database of the current flow | P17, `--only rtl,equiv,gatesim -D stage=3_place`, commit 0ca0d15 |
-| port skew | registers at ports near their mean clock arrival | 3 of 1,205 port registers 49.7 ps late against 42.1 ps | P6, whole sign-off |
+| port skew | registers at ports near their mean clock arrival | routed (P6): 3 of 1,205 port registers 49.7 ps late against 42.1 ps; current flow at global routing (P17): reference channel 1 entry registers 48 ps after the mean at FF, 36 ps before it at SS | P6 whole sign-off; P17 `make timing-ports`, commit 1c81685 |
 | power with the workload's activity | reported | 123.4 mW (sign-off's `power`, SRAM power from their Liberty only) | P6, whole sign-off |
 
 Figures that rest on the fakeram views (macro timing, power) are estimates, because those views are abstract and typical only.
@@ -63,7 +63,7 @@ Closed (landed and passing):
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - everything measured by the sign-off on a routed database of the current flow, now that run P16 routes to the router's own end with no violation: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match, gate-level simulation and equivalence; run P12's routing is described in the section Detailed routing of run P12 below;
-- the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release; run P17's clean-clone `make signoff` showed that the flow before the sign-off takes about 3 h 15 min on P16's machine but about 8 h on a slower machine of the same kind (the six hours asked of `make signoff` are then not met);
+- the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release; run P17's clean-clone `make signoff` showed that the flow before the sign-off, about 3 h 20 min on P16's machine, takes about 7 h 30 min on a slower machine of the same kind (an estimate from its first three router iterations), so the six hours asked of `make signoff` are not met there;
 - port skew at the reference response ports: on run P17's global routes the entry registers of reference channel 1, behind the gate `u_gate_hyp1` fed over a long clock wire, are clocked 48 ps after the mean register arrival at FF and 36 ps before it at SS (`make timing-ports`), beyond the 42.1 ps bar at FF; the tree stage does not yet feed that gate from a nearby tap; the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
 - the scan chains grouped by clock gate nearly double the scan wire (47.6 to 93.0 mm on run P10's placement), most of it in the neighbor store, whose entries' bits are spread over the whole store; its effect on routing has been read only at global routing (1,502,814 um against 1,476,413 in P10);

@@ -82,4 +82,4 @@ The router does not repeat P16 exactly on this machine: every stage before it ga
 Not run
 -------
 
-Detailed routing was in its fourth iteration, after 3 h 40 min, when the working session had to land, and it ends with the session. At P16's remaining iterations (about 48 min) and this machine's ratio of 2.4, it would have needed about two hours more. The final stage, the views, the whole sign-off, ``make check-final`` and ``make loop-timing`` have not run in this run.
+Detailed routing was in its fourth iteration, after 3 h 40 min, when it was stopped with the end of the working session. At P16's remaining iterations (about 48 min) and this machine's ratio of 2.4, it would have needed about two hours more. The final stage, the views, the whole sign-off, ``make check-final`` and ``make loop-timing`` have not run in this run.

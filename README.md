@@ -6,7 +6,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Final database of run P16 (`6_final.odb`; RTL of commit a1b6d16, flow of commit 7341d7a, routed by the router to its own end with no violation), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, and the rows of `signoff/pending` stand. Run P16 (record `runs/p16_converged_route.rst`) routed the current flow to the router's own end with no violation and passed the project's own checks on the final database, but the whole sign-off, the views and the loop's timing record on it have not yet run. Run P17 (record `runs/p17_clean_clone.rst`), a `make signoff` from a clean clone of commit 0ca0d15, rebuilt the flow to global routing with the same figures on a machine of the same kind that ran the stages before routing 2 to 2.7 times slower than P16's; its RTL match, equivalence and gate-level runs pass on the placed database, and its detailed routing (65,583, 9,723 and 7,379 violations after its first three iterations, against P16's 65,717, 9,782 and 7,261, in 3 h 40 min against 1 h 37 min) had not ended when the working session had to land, so neither the sign-off nor the release has run. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
+The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, and the rows of `signoff/pending` stand. Run P16 (record `runs/p16_converged_route.rst`) routed the current flow to the router's own end with no violation and passed the project's own checks on the final database, but the whole sign-off, the views and the loop's timing record on it have not yet run. Run P17 (record `runs/p17_clean_clone.rst`), a `make signoff` from a clean clone of commit 0ca0d15, rebuilt the flow to global routing with the same figures on a machine of the same kind that ran the stages before routing 2 to 2.7 times slower than P16's; its RTL match, equivalence and gate-level runs pass on the placed database, and its detailed routing (65,583, 9,723 and 7,379 violations after its first three iterations, against P16's 65,717, 9,782 and 7,261, in 3 h 40 min against 1 h 37 min) was stopped in its fourth iteration with the end of the working session, so neither the sign-off nor the release has run. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
 
 The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet (section Detailed routing of runs P13 and P14 below).
 

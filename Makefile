@@ -335,18 +335,21 @@ timing-place:
 timing-grt:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/grt_timing.tcl RUN_LOG_NAME_STEM=5_1_grt_timing run
 
-# Paths from the reference response ports at global routing, one corner a
-# run (flow/port_paths.tcl), for reading only.
+# Paths from the reference response ports and the clock offsets of the
+# port registers, one corner a run (flow/port_paths.tcl), for reading only.
+# PORT_STAGE=4_1_cts reads the tree stage on placement parasitics.
+PORT_STAGE ?= 5_1_grt
+PORT_CORNERS ?= fast slow typical
 PORT_ENDPOINT ?= u_back/u_patch_seq/u_channel1/entry_tag[1][5]$$_DFFE_PP_/D
 .PHONY: timing-ports
 timing-ports:
 	@mkdir -p $(REPORTS)/port_paths
-	@for corner in fast slow; do \
+	@for corner in $(PORT_CORNERS); do \
 	  SDU_FUNC_SDC=$(CURDIR)/constraints/func.sdc SDU_PORT_OUT=$(REPORTS)/port_paths \
-	  SDU_PORT_ENDPOINT='$(PORT_ENDPOINT)' \
-	  $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/port_paths.tcl RUN_LOG_NAME_STEM=5_1_port_paths_$$corner run || exit 1; \
+	  SDU_PORT_ENDPOINT='$(PORT_ENDPOINT)' SDU_PORT_STAGE=$(PORT_STAGE) \
+	  $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/port_paths.tcl RUN_LOG_NAME_STEM=$(PORT_STAGE)_port_paths_$$corner run || exit 1; \
 	done
-	@grep -h 'port_paths:' $(LOGS)/5_1_port_paths_*.log
+	@grep -h 'port_paths:' $(LOGS)/$(PORT_STAGE)_port_paths_*.log
 
 EARLY_ODB ?= $(RESULTS)/3_place.odb
 early:

@@ -35,6 +35,9 @@ export SKIP_REPORT_METRICS = 1
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner, for readings at TT one corner a session only
+# (make timing-ports CORNERS=typical); no stage of the flow loads it.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # flow/floorplan.py writes the outline, the macro places and the pin places

@@ -39,7 +39,8 @@ Figures of run P16 are from its routing and final stages and the project's own c
 | DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
 | RTL match | the final netlist matches the RTL | current flow: passes every item on the placed database (29,414 of 29,627 registers proved, 213 of 90,180 compare points on 64 random runs of 20,000 cycles), with equivalence to the synthesized netlist and all 20 gate-level runs; failed on the routed design of P6's older flow (4,707 of 27,748 registers); not yet run on a routed database of the current flow | P17, `--only rtl,equiv,gatesim -D stage=3_place`, commit 0ca0d15 |
-| port skew | registers at ports near their mean clock arrival | routed (P6): 3 of 1,205 port registers 49.7 ps late against 42.1 ps; current flow at global routing (P17): reference channel 1 entry registers 48 ps after the mean at FF, 36 ps before it at SS | P6 whole sign-off; P17 `make timing-ports`, commit 1c81685 |
+| port skew | registers on port paths within 5% of the period (42.1 ps) of their clock's mean arrival at every corner | current flow at global routing (P18, one corner a session): all 1,466 port registers within −10.9 to +34.1 ps at FF, −18.2 to +30.1 ps at SS and −13.4 to +31.3 ps at TT; routed (P6): 3 of 1,205 port registers 49.7 ps late | P18 `make timing-ports`, flow of commit 7341d7a, listing of the commit that adds `runs/p18_clean_clone.rst`; P6 whole sign-off |
+| clock-pin slew | at most 60 ps at TT (ASAP7) | current flow at global routing (P18): 35 pins over 60 ps at TT, worst 155.2 ps at an SRAM clock pin and 88.5 ps at a register | P18 `make timing-ports`, as above |
 | power with the workload's activity | reported | 123.4 mW (sign-off's `power`, SRAM power from their Liberty only) | P6, whole sign-off |
 
 Figures that rest on the fakeram views (macro timing, power) are estimates, because those views are abstract and typical only.
@@ -64,7 +65,8 @@ Closed (landed and passing):
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - everything measured by the sign-off on a routed database of the current flow, now that run P16 routes to the router's own end with no violation: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match, gate-level simulation and equivalence; run P12's routing is described in the section Detailed routing of run P12 below;
 - the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release; run P17's clean-clone `make signoff` showed that the flow before the sign-off, about 3 h 20 min on P16's machine, takes about 7 h 30 min on a slower machine of the same kind (an estimate from its first three router iterations), so the six hours asked of `make signoff` are not met there;
-- port skew at the reference response ports: on run P17's global routes the entry registers of reference channel 1, behind the gate `u_gate_hyp1` fed over a long clock wire, are clocked 48 ps after the mean register arrival at FF and 36 ps before it at SS (`make timing-ports`), beyond the 42.1 ps bar at FF; the tree stage does not yet feed that gate from a nearby tap; the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
+- clock-pin slew: on run P18's global routes 35 clock pins are over the sign-off's 60 ps at TT, three SRAM clock pins (up to 155.2 ps, behind the ICGx1 gate copies and a BUFx4 40 um from its macro) and 31 registers behind leaf buffers of the gate `u_gate_hyp1` that the tree builder left up to 69 um from their registers (up to 88.5 ps); the tree stage of the current flow does not yet answer it (`runs/p18_clean_clone.rst`);
+- port skew is measured by the sign-off only on a routed database: on run P18's global routes every port register lies within 34.1 ps of the mean at FF, SS and TT, within the 42.1 ps bar (run P17's reading of 48 ps had taken derated clock arrivals from path reports); the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
 - the scan chains grouped by clock gate nearly double the scan wire (47.6 to 93.0 mm on run P10's placement), most of it in the neighbor store, whose entries' bits are spread over the whole store; its effect on routing has been read only at global routing (1,502,814 um against 1,476,413 in P10);
 - setup at placement was −45.1 ps in run P11 and −46.9 ps in run P13 at interpolator `vertical_part_q` registers (+23.0 ps in P10); the tree stage repaired it, and the cause was not traced;

@@ -58,7 +58,7 @@ The last column names what covers each fix, not whether it passes, which is reco
      - A 50 ps SRAM clock advance sized at SS shrinks to 29 ps at FF. With 28.5 ps of clock-to-output against 58 ps of hold and uncertainty, every SRAM input missed hold by about 13 ps after derate, and the hold-cell budget was short by about 4,700 cells.
      - medium
      - Size the advance at FF (40 ps, about 70 ps at SS), check the paths into the SRAMs at SS with the advance given up (about 690 ps remain), and budget hold cells by source.
-     - the SRAM clock taps of ``flow/cts_post.tcl`` with their advance at FF and SS per macro (runs P3 to P7, P10 and P11); since run P12 the chains are tuned on delays measured on each chain, and in run P14, the current flow, all ten macros end 40.9 to 50.6 ps ahead at FF after repair, the same figures to the tenth in the clean-clone run P17 (``4_1_cts.log``: 40.9 ps for ``u_patch_buf10`` to 50.6 ps for ``u_col_win1``), which shows that the construction gives the same taps every run; hold into and out of the SRAMs at every corner was last judged by the whole sign-off on the routed design of run P6, where no SRAM pin is among the hold misses; the current flow's routed design (run P16) has not yet been through the sign-off
+     - the SRAM clock taps of ``flow/cts_post.tcl`` with their advance at FF and SS per macro (runs P3 to P7, P10 and P11); since run P12 the chains are tuned on delays measured on each chain, and in run P14, the current flow, all ten macros end 40.9 to 50.6 ps ahead at FF after repair, the same figures to the tenth in the clean-clone run P17 (``4_1_cts.log``: 40.9 ps for ``u_patch_buf10`` to 50.6 ps for ``u_col_win1``), which shows that the construction gives the same taps every run; hold into and out of the SRAMs at every corner was last judged by the whole sign-off on the routed design of run P6, where no SRAM pin is among the hold misses; the current flow's routed design (run P16) has not yet been through the sign-off; since run P19 each chain ends beside its macro in an ICGx5 or a BUFx12, for the macro clock pin's slew, and nine of ten macros end 40.9 to 54.2 ps ahead at FF, ``u_patch_buf00`` at 38.3 ps, 1.7 ps below the band (``runs/p19_clock_slew.rst``), which is open
    * - DR-10
      - Four 42 um neighbor and collocated banks stacked flush west need 168 um against a core height near 150 um, and they cover the M4 access of the 196 source and motion pins.
      - medium

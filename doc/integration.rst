@@ -27,7 +27,7 @@ ports                                           edge     external
 ``ring_*``                                      south    5 ns on ``ring_clk``
 =============================================== ======== ===========
 
-The reference channels have the tightest budget because the cache abuts the notch. Its output and input registers should stand at the notch edge. The Liberty models carry the macro's own clock insertion delay, so the SoC balances its tree against the model's latency and not against the pin. The current flow's tree gives a mean register clock arrival of 592.2 ps at SS and 360.7 ps at FF from the ``clk`` pin after the tree on placement parasitics (runs P14 and P18), and 611.8 ps at SS and 373.9 ps at FF on the global routes of run P18, timed one corner a session (``make timing-ports``); ``ring_clk``'s is 165.9 ps at SS and 93.0 ps at FF there. On those global routes the 1,466 registers on port paths (the scan ports left out) are clocked between 18.2 ps before and 30.1 ps after the mean at SS, and between 10.9 ps before and 34.1 ps after it at FF, each taken midway between its early and late arrival as the mean is; the latest are the entry registers of reference channel 1 behind the gate ``u_gate_hyp1``, the earliest the request registers ``ref_req_data``. The routed block's figures come with the views of the signed-off database, and the top must balance to the latency in those views, not to these numbers.
+The reference channels have the tightest budget because the cache abuts the notch. Its output and input registers should stand at the notch edge. The Liberty models carry the macro's own clock insertion delay, so the SoC balances its tree against the model's latency and not against the pin. The current flow's tree gives a mean register clock arrival of 592.2 ps at SS and 360.7 ps at FF (360.6 ps in run P19) from the ``clk`` pin after the tree on placement parasitics (runs P14, P18 and P19), and 610.8 ps at SS, 458.2 ps at TT and 372.8 ps at FF on the global routes of run P19, timed one corner a session (``make timing-ports``); ``ring_clk``'s is 165.9 ps at SS, 119.6 ps at TT and 93.0 ps at FF there. On those global routes the 1,466 registers on port paths (the scan ports left out) are clocked between 17.5 ps before and 30.7 ps after the mean at SS, between 12.7 ps before and 32.1 ps after it at TT, and between 10.2 ps before and 31.8 ps after it at FF, each taken midway between its early and late arrival as the mean is; the latest are the entry registers of reference channel 1 behind the gate ``u_gate_hyp1``, the earliest the request registers ``ref_req_data``. The routed block's figures come with the views of the signed-off database, and the top must balance to the latency in those views, not to these numbers.
 
 Resets and the stream partners
 ------------------------------

@@ -6,12 +6,12 @@
 #
 # The ten SRAM clock pins, taken off by flow/cts_pre.tcl, are then tapped
 # off the free-running register tree, ahead of the registers. Each macro
-# gets a short chain of its own: a BUFx4, or for the two macros behind the
-# hypothesis 1 clock gate BUFx4 buffers ending in a copy of that gate with
-# the same enables. Tap and chain length are chosen so that the
-# macro's clock arrives 40 to 55 ps ahead of the registers' mean arrival at
-# the fast corner, the advance of the plan's section on the SRAM clock
-# advance. Setup and hold are then repaired at both corners.
+# gets a short chain of its own: BUFx4 buffers ending in a BUFx12 beside
+# the macro, or for the two macros behind the hypothesis 1 clock gate in a
+# copy of that gate (as an ICGx5) with the same enables. Tap and chain
+# length are chosen so that the macro's clock arrives 40 to 55 ps ahead
+# of the registers' mean arrival at the fast corner, the advance of the
+# plan's section on the SRAM clock advance. Setup and hold are then repaired at both corners.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,6 +23,65 @@ if {![info exists ::sram_clock_pins]} {
   set ::sram_clock_pins [split [string trim [read $list_file]] "\n"]
   close $list_file
 }
+
+# LEAF BUFFERS
+# The tree builder left some leaf buffers far from the registers they
+# clock: in run P18 14 of the 16 leaves of the hypothesis 1 gate stood near
+# the gate, up to 69 um from their registers, whose clock pins then saw up to
+# 88.5 ps of slew at TT on the global routes (31 of them over 60 ps), against
+# the sign-off's 60 ps at TT. A leaf buffer (a clkbuf_ whose loads are register
+# clock pins and the tree builder's clkload dummies alone) more than 20 um
+# from the centre of its registers' clock pins is moved there, with its
+# dummies beside it, so that its long wire is on its input, which one pin
+# loads, instead of among its registers. This comes before the gated
+# subtrees are spread (below), which then offsets stacked leaves as it
+# offsets the rest of their subtrees.
+proc sdu_place_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set far 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set sx 0
+    set sy 0
+    set sinks 0
+    set dummies {}
+    set other 0
+    foreach iterm [[$out getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} { lappend dummies $load; continue }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[$load getMaster] getName]]} { incr other; continue }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} { incr other; continue }
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr sinks
+    }
+    if {!$sinks || $other} continue
+    lassign [$out getAvgXY] ok bx by
+    set cx [expr {$sx / $sinks}]
+    set cy [expr {$sy / $sinks}]
+    set d [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$d <= $limit_um * $dbu} continue
+    incr far
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round($cx - $width / 2)}] [expr {round($cy)}]
+    $inst setPlacementStatus PLACED
+    foreach dummy $dummies {
+      $dummy setLocation [expr {round($cx + $width)}] [expr {round($cy)}]
+      $dummy setPlacementStatus PLACED
+    }
+    incr moved [expr {1 + [llength $dummies]}]
+    puts [format "cts_post: leaf %s moved %.1f um to its %d registers" [$inst getName] [expr {double($d) / $dbu}] $sinks]
+  }
+  return [list $far $moved]
+}
+lassign [sdu_place_leaves 20.0] leaves cells
+puts "cts_post: $leaves leaf buffers more than 20 um from their registers moved to them, $cells cells in all"
 
 # Gates that the tree builder stacked on one spot, with their subtrees,
 # each get an offset of their own (flow/gated_trees.tcl).
@@ -117,7 +176,14 @@ set ::advance_max 55e-12
 set ::per_buffer 16e-12
 
 # CHAINS
+# Each chain ends beside its macro in a strong driver: the SRAM clock pin
+# loads 25 fF, on which the gate copy as ICGx1 gave 155 ps of slew at TT,
+# and a BUFx4 40 um away 108 ps (run P18, global routes), against the
+# sign-off's 60 ps at TT. An ICGx5 or a BUFx12 gives about 44 or 25 ps
+# into 26 fF at TT in the kit's tables.
 set ::chain_buffer [sdu_master BUFx4_ASAP7_75t_L]
+set ::chain_driver [sdu_master BUFx12_ASAP7_75t_L]
+set ::chain_gate [sdu_master ICGx5_ASAP7_75t_L]
 set ::chains {}
 foreach entry $::sram_clock_pins {
   lassign $entry name old_net
@@ -136,9 +202,10 @@ foreach entry $::sram_clock_pins {
 
 # A chain starts at its tap and is buffered every 45 um on its way to the
 # macro, since an unbuffered clock wire of a few hundred um on M5 costs more
-# than 100 ps. Extra buffers at the macro set the delay. A gated macro's
-# copy of the clock gate comes last, beside the macro, so that its enable
-# is checked against a clock only slightly ahead of the registers.
+# than 100 ps. Extra buffers at the macro set the delay. The chain's
+# driver comes last, beside the macro: a gated macro's copy of the clock
+# gate, so that its enable is checked against a clock only slightly ahead
+# of the registers, or a BUFx12.
 proc sdu_build_chain {name tap extra} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -163,7 +230,7 @@ proc sdu_build_chain {name tap extra} {
     lappend places [list [expr {$tx + ($x >= $tx ? $run_x : -$run_x)}] [expr {$ty + ($y >= $ty ? $run_y : -$run_y)}]]
   }
   set gate [dict get $chain gate]
-  set tail [expr {$extra + ($gate ne "NULL")}]
+  set tail [expr {$extra + 1}]
   for {set k 0} {$k < $tail} {incr k} {
     lappend places [list $x [expr {$y + round(0.27 * ($k + 1) * $dbu)}]]
   }
@@ -175,10 +242,14 @@ proc sdu_build_chain {name tap extra} {
   foreach place $places {
     set inst_name "sram_clk_[string map {/ _} $name]_$i"
     if {$i == $last && $gate ne "NULL"} {
-      set inst [odb::dbInst_create $block [$gate getMaster] $inst_name]
+      set inst [odb::dbInst_create $block $::chain_gate $inst_name]
       foreach pin_name {ENA SE} { [$inst findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet] }
       set in_pin CLK
       set out_pin GCLK
+    } elseif {$i == $last} {
+      set inst [odb::dbInst_create $block $::chain_driver $inst_name]
+      set in_pin A
+      set out_pin Y
     } else {
       set inst [odb::dbInst_create $block $::chain_buffer $inst_name]
       set in_pin A
@@ -199,7 +270,7 @@ proc sdu_build_chain {name tap extra} {
 }
 
 # Chain delays are measured on the macro's own chain once built: the delay
-# of a hop (a buffer and up to 45 um of wire, or the gate copy) and of an
+# of a hop (a buffer and up to 45 um of wire, or the driver) and of an
 # extra buffer at the macro. The first estimate of 16 ps a hop left the
 # patch buffers' chains, which end in a clock gate and run far from their
 # taps, 45 ps late in every later round (run P10).

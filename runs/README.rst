@@ -25,6 +25,7 @@ P15   a1b6d16    grt trial    −372.4    −89,809.1     −81.8      0        
 P16   a1b6d16    route        −3.0      −8.8          −2.6       0          0     28,051 um2   P14's flow (commit 7341d7a) rebuilt from synthesis at 14 threads, the same figures to global routing and the same first two router counts; the router ran to its own end in 2 h 25 min (nine iterations, 0 violations, 64.5 GB with swap), final stage and ``make check-final`` passed; slack shown is the global-route figure, since the sign-off's extraction has not run; record ``p16_converged_route.rst``
 P17   a1b6d16    route        −3.0      −8.8          −2.6       0          n/a   not read     ``make signoff`` from a clean clone of commit 0ca0d15 (flow of commit 7341d7a) at 14 threads, on a machine of the same kind 2 to 2.7 times slower than P16's; the same figures as P14 and P16 to global routing; RTL match, equivalence and gate-level runs pass on its placed database; slack shown is the global-route figure; record ``p17_clean_clone.rst``
 P18   a1b6d16    route        −3.0      −8.8          −2.6       0          n/a   not read     ``make signoff`` from a clean clone of commit c7205a3 (flow of commit 7341d7a) at 14 threads on a machine of P17's kind; the same figures to global routing; all 1,466 port registers within 34.1 ps of the mean at FF and SS on the global routes; a tree-stage trial that moves port registers' clocks was undone move by move and not adopted; record ``p18_clean_clone.rst``
+P19   a1b6d16    global route −2.0      −4.4          +2.6       0          n/a   not read     P18's placement with the tree stage of the commit that adds its record: leaf buffers more than 20 um from their registers moved to them (18), SRAM chains ending in an ICGx5 or a BUFx12; no clock pin over 60 ps at FF, SS or TT at global routing (P18: 35 at TT); ``u_patch_buf00`` advance 38.3 ps at FF; not routed; record ``p19_clock_slew.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 
 Stage times
@@ -61,6 +62,8 @@ synthesis                     1       10 min 41 s 0.9 GB   P18, a machine of P17
 placement                     14      23 min 26 s 3.1 GB   P18 (global placement 16 min 16 s)
 tree stage                    14      35 min 31 s 4.3 GB   P18, with a 4-thread trial beside it
 global routing and repair     14      21 min 39 s 6.4 GB   P18
+tree stage                    12      49 min 18 s 4.5 GB   P19, nine SRAM chain tuning rounds against P18's five
+global routing and repair     12      17 min 17 s 6.4 GB   P19
 ============================= ======= =========== ======== =============================================================
 
 Runs P13 on were made on a new machine, about 1.8 times faster single-threaded than the earlier one (synthesis), so times before and after P13 do not compare. Padding the cells took pin access from a quarter of an hour per routing stage to seconds. Detailed routing and the whole sign-off take most of the time, and the router pages once it passes the machine's memory. A ``make signoff`` has not yet been timed, since no run of the current flow has reached the router's end.

@@ -6,13 +6,13 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Final database of run P16 (`6_final.odb`; RTL of commit a1b6d16, flow of commit 7341d7a, routed by the router to its own end with no violation), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, and the rows of `signoff/pending` stand. Run P16 (record `runs/p16_converged_route.rst`) routed the current flow to the router's own end with no violation and passed the project's own checks on the final database, but the whole sign-off, the views and the loop's timing record on it have not yet run. Run P17 (record `runs/p17_clean_clone.rst`), a `make signoff` from a clean clone of commit 0ca0d15, rebuilt the flow to global routing with the same figures on a machine of the same kind that ran the stages before routing 2 to 2.7 times slower than P16's; its RTL match, equivalence and gate-level runs pass on the placed database, and its detailed routing (65,583, 9,723 and 7,379 violations after its first three iterations, against P16's 65,717, 9,782 and 7,261, in 3 h 40 min against 1 h 37 min) was stopped in its fourth iteration with the end of the working session, so neither the sign-off nor the release has run. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
+The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, the rows of `signoff/pending` stand, and release 1.0 has not been made. Run P16 (record `runs/p16_converged_route.rst`) routed the flow of commit 7341d7a to the router's own end with no violation and passed the project's own checks on the final database, on a machine since replaced. Two clean-clone `make signoff` runs on slower machines of the same kind, P17 (commit 0ca0d15) and P18 (commit c7205a3, record `runs/p18_clean_clone.rst`), rebuilt the flow to global routing with the same figures, and neither could route to the end within a working session: P18's first router iteration took 58 min 49 s (65,695 violations) against P16's 28 min 18 s, and at that pace the route needs about 5 h 30 min, so the six hours asked of `make signoff` hold, if at all, only on a machine as fast as P16's. P18's global routes showed a new miss of the `clocks` class, 35 clock pins over the sign-off's 60 ps slew at TT. The tree stage now answers it (run P19, record `runs/p19_clock_slew.rst`, on P18's placement): no clock pin over 60 ps at any corner at global routing, every port register within 32.1 ps of the mean, setup −2.0 ps and hold +2.6 ps after the repair on the global routes; P19 has not been routed in detail. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
 
-The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet (section Detailed routing of runs P13 and P14 below).
+The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet (section Detailed routing of runs P13 and P14 below). Since run P19 the tree stage also moves leaf buffers that the tree builder left more than 20 um from their registers to them, and ends each SRAM clock chain beside its macro in an ICGx5 or a BUFx12, so that no clock pin sees more than 60 ps of slew at TT on the global routes.
 
 ## Targets and results
 
-Figures of run P16 are from its routing and final stages and the project's own checks on its final database (flow of commit 7341d7a, figures landed with the commit that adds `runs/p16_converged_route.rst`). Figures of run P6 are from the project's own checks on its routed database or from its tree stage, and figures of runs P9 and P10 from their tree and global-routing stages, as each row says; the runs' own lines are in `runs/`.
+Figures of run P19 are from its tree and global-routing stages and `make timing-ports` (flow of the commit that adds `runs/p19_clock_slew.rst`, on run P18's placement), figures of run P18 from the same stages of the flow of commit 7341d7a, and figures of run P16 from its routing and final stages and the project's own checks on its final database (flow of commit 7341d7a, figures landed with the commit that adds `runs/p16_converged_route.rst`). Figures of run P6 are from the project's own checks on its routed database or from its whole sign-off, and figures of runs P9 and P10 from their tree and global-routing stages, as each row says; the runs' own lines are in `runs/`.
 
 | target | limit | measured | run / commit |
 |---|---|---|---|
@@ -21,9 +21,9 @@ Figures of run P16 are from its routing and final stages and the project's own c
 | cancel reaches the patch-buffer read enables, the request issue and the lane valids | the cycle after | holds in every bench run (assertions of `sdu_cancel_check`, bound into the sequencer and the interpolator, and the lanes' copy of the mask held to the cancel mask); each new assertion fires on its fault patch | bench, RTL a1b6d16 with review item V-1, commit 26b51b3 |
 | line and branch coverage | at least 90% each | 100% of 1,982 lines, 100% of 989 branches (4 points excluded with a reason) | `--only coverage`, RTL a1b6d16 |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `--only mutants`, RTL a1b6d16 |
-| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | current flow: −3.2 ps after the tree (placement parasitics), −3.0 ps (TNS −8.8 ps) after global routing and its repair (P14); routed (P6): WNS −9.2 ps, 8 of 59,908 endpoints, TNS −40.7 ps (`func`, SS, extracted) | P14 tree and global-route stages, flow of commit 7341d7a; P6 whole sign-off |
-| hold | 8 ps uncertainty; repaired after the tree with a 15 ps margin and after global routing with 5 ps | current flow: +14.6 ps after the tree, −2.6 ps (TNS −4.6 ps) after global routing and its repair (P14); routed (P6, 5 ps margin then): −42.1 ps at FF over 1,046 endpoints, mostly scan inputs | P14, flow of commit 7341d7a; P6 whole sign-off |
-| SRAM clock advance | 40 ps at FF (plan, DR-9) | all ten macros at 40.9 to 50.6 ps at FF after the tree's repair (P14), 40.6 to 52.6 ps in P12; P10: 7 of 10 | P14 tree stage, flow of commit 7341d7a |
+| core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | current flow: −14.7 ps after the tree (placement parasitics), −2.0 ps (TNS −4.4 ps) after global routing and its repair (P19; P14 to P18 with the earlier tree stage: −3.0 ps, TNS −8.8 ps); routed (P6): WNS −9.2 ps, 8 of 59,908 endpoints, TNS −40.7 ps (`func`, SS, extracted) | P19 tree and global-route stages, flow of the commit that adds `runs/p19_clock_slew.rst`; P6 whole sign-off |
+| hold | 8 ps uncertainty; repaired after the tree with a 15 ps margin and after global routing with 5 ps | current flow: +14.7 ps after the tree, +2.6 ps (TNS 0) after global routing and its repair (P19; P14 to P18: −2.6 ps, TNS −4.6 ps, both corners in one session); routed (P6, 5 ps margin then): −42.1 ps at FF over 1,046 endpoints, mostly scan inputs | P19, as above; P6 whole sign-off |
+| SRAM clock advance | 40 ps at FF (plan, DR-9; the flow aims at 40 to 55 ps) | current flow (P19): nine of ten macros at 40.9 to 54.2 ps at FF after the tree's repair, `u_patch_buf00` at 38.3 ps, 1.7 ps short; P14 to P18 with the earlier chain ends: all ten at 40.9 to 50.6 ps | P19 and P18 tree stages |
 | clock insertion | as short as the tree allows (OCV costs 5% of every unshared clock path) | mean register clock arrival 592.2 ps at SS, 360.7 ps at FF (P14), against 671.1 and 407.6 ps (P10); largest setup skew 365.8 ps against 552.4 ps, most of it at the lanes gate's clones | P14, P10 tree stages |
 | utilization of the L-shaped core | 53% at the start | P10: 53.15% at the floorplan, 56.91% after the tree with hold to 15 ps; P6: 53.04% and 55.68% (routing adds no cell) | P10, P6 |
 | outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 421.20 x 210.60 um, notch 140.40 x 105.30 um | P6 |
@@ -39,8 +39,8 @@ Figures of run P16 are from its routing and final stages and the project's own c
 | DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
 | RTL match | the final netlist matches the RTL | current flow: passes every item on the placed database (29,414 of 29,627 registers proved, 213 of 90,180 compare points on 64 random runs of 20,000 cycles), with equivalence to the synthesized netlist and all 20 gate-level runs; failed on the routed design of P6's older flow (4,707 of 27,748 registers); not yet run on a routed database of the current flow | P17, `--only rtl,equiv,gatesim -D stage=3_place`, commit 0ca0d15 |
-| port skew | registers on port paths within 5% of the period (42.1 ps) of their clock's mean arrival at every corner | current flow at global routing (P18, one corner a session): all 1,466 port registers within −10.9 to +34.1 ps at FF, −18.2 to +30.1 ps at SS and −13.4 to +31.3 ps at TT; routed (P6): 3 of 1,205 port registers 49.7 ps late | P18 `make timing-ports`, flow of commit 7341d7a, listing of the commit that adds `runs/p18_clean_clone.rst`; P6 whole sign-off |
-| clock-pin slew | at most 60 ps at TT (ASAP7) | current flow at global routing (P18): 35 pins over 60 ps at TT, worst 155.2 ps at an SRAM clock pin and 88.5 ps at a register | P18 `make timing-ports`, as above |
+| port skew | registers on port paths within 5% of the period (42.1 ps) of their clock's mean arrival at every corner | current flow at global routing (P19, one corner a session): all 1,466 port registers within −10.2 to +31.8 ps at FF, −17.5 to +30.7 ps at SS and −12.7 to +32.1 ps at TT (P18: up to +34.1 ps); routed (P6): 3 of 1,205 port registers 49.7 ps late | P19 and P18 `make timing-ports`; P6 whole sign-off |
+| clock-pin slew | at most 60 ps at TT (ASAP7) | current flow at global routing (P19, one corner a session): no clock pin over 60 ps at TT (largest 48.3 ps; 55.1 ps at SS); with the earlier tree stage (P18): 35 pins over 60 ps at TT, worst 155.2 ps at an SRAM clock pin and 88.5 ps at a register | P19 and P18 `make timing-ports` |
 | power with the workload's activity | reported | 123.4 mW (sign-off's `power`, SRAM power from their Liberty only) | P6, whole sign-off |
 
 Figures that rest on the fakeram views (macro timing, power) are estimates, because those views are abstract and typical only.
@@ -63,10 +63,10 @@ Closed (landed and passing):
 - detailed routing to the router's own end with no violation (run P16: nine iterations, 2 h 25 min at 14 threads).
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
-- everything measured by the sign-off on a routed database of the current flow, now that run P16 routes to the router's own end with no violation: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match, gate-level simulation and equivalence; run P12's routing is described in the section Detailed routing of run P12 below;
-- the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release; run P17's clean-clone `make signoff` showed that the flow before the sign-off, about 3 h 20 min on P16's machine, takes about 7 h 30 min on a slower machine of the same kind (an estimate from its first three router iterations), so the six hours asked of `make signoff` are not met there;
-- clock-pin slew: on run P18's global routes 35 clock pins are over the sign-off's 60 ps at TT, three SRAM clock pins (up to 155.2 ps, behind the ICGx1 gate copies and a BUFx4 40 um from its macro) and 31 registers behind leaf buffers of the gate `u_gate_hyp1` that the tree builder left up to 69 um from their registers (up to 88.5 ps); the tree stage of the current flow does not yet answer it (`runs/p18_clean_clone.rst`);
-- port skew is measured by the sign-off only on a routed database: on run P18's global routes every port register lies within 34.1 ps of the mean at FF, SS and TT, within the 42.1 ps bar (run P17's reading of 48 ps had taken derated clock arrivals from path reports); the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
+- everything measured by the sign-off on a routed database of the current flow: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match on the routed netlist, gate-level simulation and equivalence; the current tree stage (run P19) has not been routed in detail, and run P16's routed database of the earlier tree stage is gone with its machine;
+- the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release: on the slower machines of runs P17 and P18 the flow before the sign-off needs about 7 h 30 min (1 h 36 min to global routing, about 5 h 30 min of detailed routing at P17's and P18's router pace), beyond the six hours asked of `make signoff` and beyond a working session; run P18 was stopped in its second router iteration (`runs/p18_clean_clone.rst`);
+- clock-pin slew and port skew are measured by the sign-off only on a routed database. Run P18's global routes showed 35 clock pins over the 60 ps bar at TT, behind the SRAM chains' ICGx1 and BUFx4 ends and the leaf buffers of `u_gate_hyp1` that the tree builder left up to 69 um from their registers; the tree stage now ends each chain in an ICGx5 or a BUFx12 and moves such leaves to their registers, and run P19 reads no clock pin over 60 ps at any corner at global routing (`runs/p19_clock_slew.rst`). Every port register is within 34.1 ps of the mean in both runs (run P17's reading of 48 ps had taken derated clock arrivals from path reports). Run P19 leaves `u_patch_buf00`'s SRAM clock advance at 38.3 ps at FF, 1.7 ps below the plan's band, and its tree stage reads setup −14.7 ps before the repair on the routes (−2.0 ps after it);
+- the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
 - the scan chains grouped by clock gate nearly double the scan wire (47.6 to 93.0 mm on run P10's placement), most of it in the neighbor store, whose entries' bits are spread over the whole store; its effect on routing has been read only at global routing (1,502,814 um against 1,476,413 in P10);
 - setup at placement was −45.1 ps in run P11 and −46.9 ps in run P13 at interpolator `vertical_part_q` registers (+23.0 ps in P10); the tree stage repaired it, and the cause was not traced;

@@ -35,7 +35,14 @@ The SRAM chains took nine tuning rounds (P18: five) and the tree stage 49 min 18
     cts_post: SRAM u_src_store/u_src_buf0/u_macro final advance 43.2 ps (fast) 13.6 ps (slow)
     cts_post: SRAM u_src_store/u_src_buf1/u_macro final advance 53.4 ps (fast) 74.3 ps (slow)
 
-Nine of the ten macros lie in the plan's 40 to 55 ps at FF; ``u_patch_buf00`` ends at 38.3 ps, 1.7 ps short, where it stood at 43.2 ps before the repair. This is a miss against the plan's advance (DR-9): the last rounds, which keep the taps, did not bring it back, and no hold path into it is below zero at global routing (below). Its cause was not traced further in this run.
+Nine of the ten macros lie in the plan's 40 to 55 ps at FF; ``u_patch_buf00`` ends at 38.3 ps, 1.7 ps short, where it stood at 43.2 ps before the repair. This is a miss against the plan's advance (DR-9); no hold path into it is below zero at global routing (below). The chain's lines after the repair show why the last rounds, which keep the taps, did not bring it back::
+
+    cts_post: round 1 u_back/u_patch_seq/u_patch_buf00/u_macro tap clkbuf_leaf_3_clk chain 6 advance 38.3 ps (fast)
+    cts_post: round 2 u_back/u_patch_seq/u_patch_buf00/u_macro tap clkbuf_leaf_3_clk chain 5 advance 57.1 ps (fast)
+    cts_post: round 3 u_back/u_patch_seq/u_patch_buf00/u_macro tap clkbuf_leaf_3_clk chain 6 advance 43.2 ps (fast)
+    cts_post: SRAM u_back/u_patch_seq/u_patch_buf00/u_macro final advance 38.3 ps (fast) 56.0 ps (slow)
+
+On this tap one extra buffer is worth about 19 ps at FF, more than the 15 ps width of the band, so the chain can stand at about 38 or 57 ps; and each rebuilt chain is measured before it is legalized, which moved it by about 5 ps (43.2 ps as rebuilt in the last round, 38.3 ps after the legalization that follows it). Legalizing before each measurement alone would leave the chain swinging between the two values; it needs a tap change in the last rounds or a finer delay step as well. Neither was tried in this session.
 
 After the repair, on placement parasitics: setup −14.7 ps (TNS −25.0 ps) against P18's −3.2 ps, hold +14.7 ps against +14.6 ps, with 953 hold buffers inserted by the repair against P18's 2,292.
 

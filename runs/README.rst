@@ -59,7 +59,7 @@ global routing and repair     14      20 min 45 s 6.4 GB   P17
 detailed routing, iter. 0-2   14      3 h 39 min  47.7 GB  P17 (56, 103 and 60 min; 65,583, 9,723 and 7,379 violations), up to 25.1 GB paged out
 RTL match, placed database    3 jobs  30 min 49 s not read P17, beside the tree stage (equivalence 3 min 53 s, gate-level runs 21 min 4 s)
 synthesis                     1       10 min 41 s 0.9 GB   P18, a machine of P17's kind
-placement                     14      23 min 26 s 3.1 GB   P18 (global placement 16 min 16 s)
+placement                     14      23 min 46 s 3.1 GB   P18 (global placement 16 min 16 s)
 tree stage                    14      35 min 31 s 4.3 GB   P18, with a 4-thread trial beside it
 global routing and repair     14      21 min 39 s 6.4 GB   P18
 tree stage                    12      49 min 18 s 4.5 GB   P19, nine SRAM chain tuning rounds against P18's five

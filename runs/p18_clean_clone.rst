@@ -6,14 +6,14 @@ Run P18 is ``make signoff NUM_CORES=14`` in a fresh clone of commit c7205a3 (flo
 Stage times
 -----------
 
-From the flow's own ``Elapsed time`` lines. A tree-stage trial of 4 threads and a timing session of 2 threads ran beside the tree stage and global routing, so those two stages may read a little long.
+From the flow's own ``Elapsed time`` lines. Trials of 4 threads on the tree database (below) ran beside the tree stage and global routing, so those two stages may read a little long.
 
 ============================= =========== =========== =========== ========
 stage                         P18         P17         P16         peak P18
 ============================= =========== =========== =========== ========
 synthesis (Yosys)             10 min 41 s 12 min 47 s 4 min 48 s  0.9 GB
 floorplan, macros, taps, grid 2 min 42 s  2 min 29 s  about 1 min 1.5 GB
-placement                     23 min 26 s 26 min 14 s 10 min 40 s 3.1 GB
+placement                     23 min 46 s 26 min 14 s 10 min 40 s 3.1 GB
 of it, global placement       16 min 16 s 19 min 23 s 7 min 43 s  3.1 GB
 tree stage                    35 min 31 s 32 min 5 s  16 min 34 s 4.3 GB
 global routing and repair     21 min 39 s 20 min 45 s 9 min 42 s  6.4 GB
@@ -24,7 +24,7 @@ Synthesis to global routing took 1 h 36 min (00:34 to 02:10), as in run P17 and 
 Figures to global routing
 -------------------------
 
-Every figure read repeats runs P14, P16 and P17: after the tree, on placement parasitics, mean register clock arrival 592.2 ps at SS and 360.7 ps at FF, no hold cell needed after the repair, setup −3.2 ps; at global routing, before and after the repair on the routes (``5_1_grt.log``)::
+Every figure read repeats runs P14, P16 and P17: after the tree, on placement parasitics, mean register clock arrival 592.2 ps at SS and 360.7 ps at FF, 2,292 hold buffers from the repair and no hold cell after it, setup −3.2 ps and hold +14.6 ps; at global routing, before and after the repair on the routes (``5_1_grt.log``)::
 
     worst slack max -46.5    tns max -1896.4    worst slack min -13.4    tns min -48.0
     worst slack max -3.0     tns max -8.8       worst slack min -2.6     tns min -4.6

@@ -1,7 +1,7 @@
 Run P19: clock-pin slew answered in the tree stage, read at global routing
 =========================================================================
 
-Run P19 takes the two causes of clock-pin slew that run P18 read at global routing (``runs/p18_clean_clone.rst``, section Clock-pin slew) into the tree stage, and reruns the tree stage and global routing on run P18's placed database (``3_place.odb``, copied with the build folder's stamps of synthesis to placement, so the database is P18's to the byte). The flow is that of the commit that adds this record: ``flow/cts_post.tcl`` changed as below, everything else as in commit 7341d7a. It ran at 12 threads, from 03:42 to 04:57, on the machine of run P18 with only this run's own timing sessions beside it.
+Run P19 takes the two causes of clock-pin slew that run P18 read at global routing (``runs/p18_clean_clone.rst``, section Clock-pin slew) into the tree stage, and reruns the tree stage and global routing on run P18's placed database (``3_place.odb``, copied with the build folder's stamps of synthesis to placement, so the database is P18's to the byte). The flow is that of the commit that adds this record: ``flow/cts_post.tcl`` changed as below, everything else as in commit 7341d7a. It ran at 12 threads, from 03:42 to 04:57, on the machine of run P18 with no other flow beside it.
 
 What changed
 ------------

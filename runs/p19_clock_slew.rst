@@ -44,7 +44,13 @@ Nine of the ten macros lie in the plan's 40 to 55 ps at FF; ``u_patch_buf00`` en
 
 On this tap one extra buffer is worth about 19 ps at FF, more than the 15 ps width of the band, so the chain can stand at about 38 or 57 ps; and each rebuilt chain is measured before it is legalized, which moved it by about 5 ps (43.2 ps as rebuilt in the last round, 38.3 ps after the legalization that follows it). Legalizing before each measurement alone would leave the chain swinging between the two values; it needs a tap change in the last rounds or a finer delay step as well. Neither was tried in this session.
 
-After the repair, on placement parasitics: setup −14.7 ps (TNS −25.0 ps) against P18's −3.2 ps, hold +14.7 ps against +14.6 ps, with 953 hold buffers inserted by the repair against P18's 2,292.
+After the repair, on placement parasitics: setup −14.7 ps (TNS −25.0 ps) against P18's −3.2 ps, hold +14.7 ps against +14.6 ps, with 953 hold buffers inserted by the repair against P18's 2,292. The worst setup path (a one-corner session at SS on ``4_cts.odb``) ends at an address input of ``u_nbr_bank1``, whose advance the last rounds raised from 40.1 to 54.1 ps at FF, 78.9 ps at SS, behind the chain's new ``BUFx12``::
+
+    u_front/u_nbr_store/u_nbr_bank1/u_macro/addr_in[7] (fakeram_256x64) 1290.6 1305.3  -14.7 (VIOLATED)
+    u_back/u_gate_lanes/u_icg_clone30/ENA (ICGx1_ASAP7_75t_L) 1073.9 1078.9   -5.0 (VIOLATED)
+    u_back/u_interp/g_group[1].vertical_part_q[1][12]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1416.7 1419.6   -2.9 (VIOLATED)
+
+The repair on the global routes took it back (below).
 
 Global routing
 --------------

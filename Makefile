@@ -159,10 +159,32 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 route: $(RESULTS)/5_route.odb
 
 # The router's first iteration grew past 54 GB in run P13, so the route
-# stage gets swap up to 80 GB of memory and swap together.
+# stage gets swap up to 80 GB of memory and swap together. The router
+# writes a snapshot after every iteration, and a route that stopped with its
+# session is taken up from the newest snapshot of the same route inputs
+# (flow/route_resume.tcl); a snapshot that does not load, such as one cut off
+# while it was written, gives way to the one before it.
+SNAPSHOTS := $(RESULTS)/route_snapshots
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	bash scripts/route_memory.sh
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route
+	@snaps=$$(bash scripts/route_snapshot.sh $(SNAPSHOTS) $(STAMPS)/route.sha); \
+	if [[ -z $$snaps ]]; then \
+	  $(ORFS) do-5_2_route; \
+	else \
+	  for snap in $$snaps; do \
+	    echo "route: taking the route up from $$snap"; \
+	    rm -f $(SNAPSHOTS)/loaded; \
+	    if SDU_ROUTE_SNAPSHOT=$${snap#$(RESULTS)/} SDU_ROUTE_LOADED=$(SNAPSHOTS)/loaded \
+	       SDU_ROUTE_SNAPSHOT_DIR=$(SNAPSHOTS)/resumed_$$(date +%s) \
+	       $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resumed run; then \
+	      exit 0; \
+	    fi; \
+	    if [[ -e $(SNAPSHOTS)/loaded ]]; then echo "route: the route taken up from $$snap failed"; exit 1; fi; \
+	    echo "route: $$snap did not load"; \
+	  done; \
+	  echo "route: no snapshot loaded"; exit 1; \
+	fi
+	$(ORFS) do-5_3_fillcell do-5_route
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) -no_splash -exit flow/net_names.tcl 2>&1 | tee $(LOGS)/5_4_net_names.log
 	$(call tree_sdc,5_route.sdc)
 

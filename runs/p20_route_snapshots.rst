@@ -1,0 +1,44 @@
+Run P20: detailed routing of run P19's global routes, with a snapshot after every iteration
+=========================================================================================
+
+Run P20 routes in detail the global-routing database of run P19 (``runs/p19_clock_slew.rst``), the current flow's tree stage on run P18's placement, which had not been routed. The route stage is that of commit d1fa74b: ``flow/route_reports.tcl`` turns on the router's snapshot debug group, so that the router writes its whole database after every iteration that leaves violations (``drt_iter<N>.odb``), and runs the router in ``results/route_snapshots``. Nothing else in the flow changed against P19. Commit fa4d240 adds the other half, taking a stopped route up from its newest snapshot (below).
+
+It ran as ``make route NUM_CORES=14`` in the build folder of P19 (with ``-o`` on the placed, tree and global-route databases, so that make could not rebuild them; their stamps were unchanged and only ``route: inputs changed`` was printed), alone on the machine of runs P18 and P19, from 06:45 on. Memory and swap were read once a minute (``free``, ``/proc/vmstat``), the router's progress from its own lines (``5_2_route.log``).
+
+Why snapshots
+-------------
+
+On this machine the router's iterations take about 2.5 times those of run P16 (first iteration 70 min against 28 min), so that the whole route takes about six hours, and the flow before it one and a half. A route that is stopped with its working session was lost until now: run P14 stopped in its fifth iteration, runs P17 and P18 in their second or fourth. With a snapshot after each iteration, a stopped route is taken up again where it stood.
+
+Taking a route up
+-----------------
+
+``make route``, when ``results/route_snapshots`` holds a copy of the route stage's stamp equal to the current one, loads the newest snapshot and runs the router again with the stage's own arguments (``flow/route_resume.tcl``). Given a database whose nets are already wired, the router runs its first three iterations in its incremental mode, which routes only nets without wires, and then goes on with its fourth iteration's settings (ripping up near violations) to its own end; iteration numbers start again at 0. A snapshot that does not load, such as one cut off while it was written, gives way to the one before it; a route that fails after its snapshot loaded stops the stage. Any other stamp empties the folder and starts from the global routes.
+
+It was tried on the platform's ``gcd`` design at one thread (``CORE_UTILIZATION`` 70, ``PLACE_DENSITY`` 0.85) before it went into the flow: the route was stopped in its iteration 1, after ``drt_iter0.odb`` (62 violations) had been written, and taken up from it::
+
+    route_resume: taken up from route_snapshots/drt_iter0.odb
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0199]   Number of violations = 0.
+
+and the same snapshot cut to half its size did not load (``ORD-0054 ... is invalid``) and left no mark that it had, so the stage would have tried the one before it. The stage's shell logic was run with the platform's make replaced by ``echo`` and by ``false``: fresh start, taking up the newest of two snapshots, and giving way from each to the next, to ``route: no snapshot loaded``. The router's time for the three incremental iterations on this design is not yet known.
+
+Detailed routing
+----------------
+
+Pin access took 14 s (525 unique instances, cells padded one site). Iterations, from ``DRT-0199`` and ``DRT-0267``:
+
+========== ============ ========== ============== ==========================================
+iteration  elapsed      violations P18 / P16      note
+========== ============ ========== ============== ==========================================
+0          1 h 10 min   64,205     65,695 / 65,717 47.8 GB resident at its peak, 19.5 GB in swap
+========== ============ ========== ============== ==========================================
+
+The first iteration's violations by class: 18,024 end-of-line keep-out on M2 (P14: the largest class as well), 13,447 rechecks on M2, 5,251 shorts on M2, 3,367 metal spacing on M3; 62% of all on M2, as in P14. Wire 1,218,926 um, 2,055,842 vias. Its snapshot ``drt_iter0.odb`` is 314 MB.
+
+Memory: the machine's used memory and swap together reached 67.5 GB at the end of the first iteration (48.0 GB in memory, 19.5 GB in swap), with up to 23,000 pages a second swapped out and the load falling to 6 of 14 threads while it paged.

@@ -1,5 +1,5 @@
 Run P20: detailed routing of run P19's global routes, with a snapshot after every iteration
-=========================================================================================
+==========================================================================================
 
 Run P20 routes in detail the global-routing database of run P19 (``runs/p19_clock_slew.rst``), the current flow's tree stage on run P18's placement, which had not been routed. The route stage is that of commit d1fa74b: ``flow/route_reports.tcl`` turns on the router's snapshot debug group, so that the router writes its whole database after every iteration that leaves violations (``drt_iter<N>.odb``), and runs the router in ``results/route_snapshots``. Nothing else in the flow changed against P19. Commit fa4d240 adds the other half, taking a stopped route up from its newest snapshot (below).
 
@@ -33,11 +33,11 @@ Detailed routing
 
 Pin access took 14 s (525 unique instances, cells padded one site). Iterations, from ``DRT-0199`` and ``DRT-0267``:
 
-========== ============ ========== ============== ==========================================
-iteration  elapsed      violations P18 / P16      note
-========== ============ ========== ============== ==========================================
-0          1 h 10 min   64,205     65,695 / 65,717 47.8 GB resident at its peak, 19.5 GB in swap
-========== ============ ========== ============== ==========================================
+========== ============ ========== ================ ==========================================
+iteration  elapsed      violations P18 / P16        note
+========== ============ ========== ================ ==========================================
+0          1 h 10 min   64,205     65,695 / 65,717  47.8 GB resident at its peak, 19.5 GB in swap
+========== ============ ========== ================ ==========================================
 
 The first iteration's violations by class: 18,024 end-of-line keep-out on M2 (P14: the largest class as well), 13,447 rechecks on M2, 5,251 shorts on M2, 3,367 metal spacing on M3; 62% of all on M2, as in P14. Wire 1,218,926 um, 2,055,842 vias. Its snapshot ``drt_iter0.odb`` is 314 MB.
 

@@ -1,5 +1,5 @@
 Run P20: detailed routing of run P19's global routes, with a snapshot after every iteration
-==========================================================================================
+===========================================================================================
 
 Run P20 routes in detail the global-routing database of run P19 (``runs/p19_clock_slew.rst``), the current flow's tree stage on run P18's placement, which had not been routed. The route stage is that of commit d1fa74b: ``flow/route_reports.tcl`` turns on the router's snapshot debug group, so that the router writes its whole database after every iteration that leaves violations (``drt_iter<N>.odb``), and runs the router in ``results/route_snapshots``. Nothing else in the flow changed against P19. Commit fa4d240 adds the other half, taking a stopped route up from its newest snapshot (below).
 

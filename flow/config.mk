@@ -118,9 +118,12 @@ export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_reports.tcl
 
 # HOLD ECO
-# Detailed routing after the hold ECO ends after its iteration 1. An ECO
-# iteration passes over the whole die as a first one does, at the same
-# memory: the one attempt alone on the machine held 47 GB with 21 GB in
-# swap ten minutes in and was stopped unfinished (run P8), so its time is
-# not known.
-export ECO_ROUTE_END_ITERATION = 1
+# Detailed routing after the hold ECO runs to the router's own end: on a
+# database already wired the router routes only the nets without wires in
+# its first three iterations (its incremental mode) and repairs violations
+# from the fourth on, so that a bound of one or two iterations would leave
+# the new nets' violations in place. ECO_ROUTE_END_ITERATION, if set, bounds
+# it for a trial. An ECO iteration passes over the whole die as a first one
+# does, at the same memory: the one attempt, bounded, held 47 GB with 21 GB
+# in swap ten minutes in and was stopped unfinished (run P8).
+export ECO_ROUTE_END_ITERATION ?=

@@ -12,8 +12,11 @@ load_design 5_5_eco_edit.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+set bound {}
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)] && $::env(ECO_ROUTE_END_ITERATION) ne ""} {
+  set bound [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt {*}$bound -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 if {![design_is_routed]} {
   error "eco_route: nets are left unrouted"

@@ -37,8 +37,30 @@ Pin access took 14 s (525 unique instances, cells padded one site). Iterations, 
 iteration  elapsed      violations P18 / P16        note
 ========== ============ ========== ================ ==========================================
 0          1 h 10 min   64,205     65,695 / 65,717  47.8 GB resident at its peak, 19.5 GB in swap
+1          stopped      20,268     – / 9,782        killed by the kernel at 80% (below)
 ========== ============ ========== ================ ==========================================
 
 The first iteration's violations by class: 18,024 end-of-line keep-out on M2 (P14: the largest class as well), 13,447 rechecks on M2, 5,251 shorts on M2, 3,367 metal spacing on M3; 62% of all on M2, as in P14. Wire 1,218,926 um, 2,055,842 vias. Its snapshot ``drt_iter0.odb`` is 314 MB.
 
 Memory: the machine's used memory and swap together reached 67.5 GB at the end of the first iteration (48.0 GB in memory, 19.5 GB in swap), with up to 23,000 pages a second swapped out and the load falling to 6 of 14 threads while it paged.
+
+The route stopped in its second iteration
+-----------------------------------------
+
+Seven minutes into the second iteration, with 17.6 GB in swap, the kernel's compressed swap cache (zswap, present on this machine and off) was turned on by hand at 08:03, to cut the time that the router's threads lost to paging. It held about 16 GB of swapped pages in 5.5 GB of memory 45 minutes later, and the iteration went faster than run P17's second (50% at 42 min against 103 min for P17's whole iteration). But zswap keeps a slot on the swap file for every page that it holds, so it adds no room, and its pool takes memory from the router. At 09:16, at 80% of the iteration (20,268 violations so far, 1 h 6 min in), with the router at 29.8 GB resident and the 34 GB swap file full, the kernel killed it::
+
+    Out of memory: Killed process 17089 (openroad.bin) total-vm:66765296kB, anon-rss:29792904kB, ...
+    Command terminated by signal 9
+    Elapsed time: 2:31:03[h:]min:sec. CPU time: user 104523.14 sys 3967.99 (1196%). Peak memory: 48933912KB.
+
+The router's own need at that point, 29.8 GB resident and 34.7 GB in swap, is the 64.5 GB that run P16 peaked at in the same iteration; memory and swap together were 81 GB, and the pool took the difference. zswap was turned off again, it is not in the flow, and a 12 GB swap file was added beside the 34 GB one (``ROUTE_MEMORY_GB=92 scripts/route_memory.sh``).
+
+Taken up from the first iteration's snapshot
+--------------------------------------------
+
+At 09:21 ``make route`` was run again in the same build folder with the flow of commit 7c78dd7 (the route stage's inputs unchanged, so its stamp matched the snapshots' copy) and took the route up from ``drt_iter0.odb``::
+
+    route: taking the route up from .../results/route_snapshots/drt_iter0.odb
+    route_resume: taken up from route_snapshots/drt_iter0.odb
+
+Taken up after the first iteration, the route skips the second and third iterations' rip-up of every net in each worker (their incremental form routes only nets without wires) and repairs the first iteration's 64,205 violations with the fourth iteration's settings on. So this route is not the one that an unbroken run makes, and its figures will differ from those of a route from the global routes.

@@ -47,7 +47,7 @@ Memory: the machine's used memory and swap together reached 67.5 GB at the end o
 The route stopped in its second iteration
 -----------------------------------------
 
-Seven minutes into the second iteration, with 17.6 GB in swap, the kernel's compressed swap cache (zswap, present on this machine and off) was turned on by hand at 08:03, to cut the time that the router's threads lost to paging. It held about 16 GB of swapped pages in 5.5 GB of memory 45 minutes later, and the iteration went faster than run P17's second (50% at 42 min against 103 min for P17's whole iteration). But zswap keeps a slot on the swap file for every page that it holds, so it adds no room, and its pool takes memory from the router. At 09:16, at 80% of the iteration (20,268 violations so far, 1 h 6 min in), with the router at 29.8 GB resident and the 34 GB swap file full, the kernel killed it::
+Seven minutes into the second iteration, with 17.6 GB in swap, the kernel's compressed swap cache (zswap, present on this machine and off) was turned on by hand at 08:03, to cut the time that the router's threads lost to paging. It held about 16 GB of swapped pages in 5.5 GB of memory 45 minutes later, and the iteration reached 50% at 42 min (run P17's whole second iteration took 103 min on another machine of this kind, so whether zswap made it faster is not shown). But zswap keeps a slot on the swap file for every page that it holds, so it adds no room, and its pool takes memory from the router. At 09:16, at 80% of the iteration (20,268 violations so far, 1 h 6 min in), with the router at 29.8 GB resident and the 34 GB swap file full, the kernel killed it::
 
     Out of memory: Killed process 17089 (openroad.bin) total-vm:66765296kB, anon-rss:29792904kB, ...
     Command terminated by signal 9

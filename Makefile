@@ -163,7 +163,10 @@ route: $(RESULTS)/5_route.odb
 # writes a snapshot after every iteration, and a route that stopped with its
 # session is taken up from the newest snapshot of the same route inputs
 # (flow/route_resume.tcl); a snapshot that does not load, such as one cut off
-# while it was written, gives way to the one before it.
+# while it was written, gives way to the one before it. Where the router
+# stops on pins without access (DRT-1231), those pins are listed beside the
+# snapshot, their nets' wires are removed, and the route is taken up again
+# from the same snapshot, up to six rounds; the list stays for later runs.
 SNAPSHOTS := $(RESULTS)/route_snapshots
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	bash scripts/route_memory.sh
@@ -172,14 +175,22 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	  $(ORFS) do-5_2_route; \
 	else \
 	  for snap in $$snaps; do \
-	    echo "route: taking the route up from $$snap"; \
-	    rm -f $(SNAPSHOTS)/loaded; \
-	    if SDU_ROUTE_SNAPSHOT=$${snap#$(RESULTS)/} SDU_ROUTE_LOADED=$(SNAPSHOTS)/loaded \
-	       SDU_ROUTE_SNAPSHOT_DIR=$(SNAPSHOTS)/resumed_$$(date +%s) \
-	       $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resumed run; then \
-	      exit 0; \
-	    fi; \
-	    if [[ -e $(SNAPSHOTS)/loaded ]]; then echo "route: the route taken up from $$snap failed"; exit 1; fi; \
+	    unwire=$(SNAPSHOTS)/unwire_$$(echo $${snap#$(SNAPSHOTS)/} | tr / _).txt; \
+	    for round in 1 2 3 4 5 6; do \
+	      echo "route: taking the route up from $$snap (round $$round)"; \
+	      rm -f $(SNAPSHOTS)/loaded; \
+	      if SDU_ROUTE_SNAPSHOT=$${snap#$(RESULTS)/} SDU_ROUTE_LOADED=$(SNAPSHOTS)/loaded \
+	         SDU_ROUTE_UNWIRE=$$unwire SDU_ROUTE_SNAPSHOT_DIR=$(SNAPSHOTS)/resumed_$$(date +%s) \
+	         $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resumed run; then \
+	        exit 0; \
+	      fi; \
+	      [[ -e $(SNAPSHOTS)/loaded ]] || break; \
+	      pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/5_2_route_resumed.log); \
+	      if [[ -z $$pins ]]; then echo "route: the route taken up from $$snap failed"; exit 1; fi; \
+	      echo "$$pins" >> $$unwire; \
+	      echo "route: $$(echo "$$pins" | wc -l) pins without access (DRT-1231), their nets to be routed again"; \
+	    done; \
+	    if [[ -e $(SNAPSHOTS)/loaded ]]; then echo "route: pins without access after six rounds from $$snap"; exit 1; fi; \
 	    echo "route: $$snap did not load"; \
 	  done; \
 	  echo "route: no snapshot loaded"; exit 1; \

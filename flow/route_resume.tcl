@@ -23,6 +23,33 @@ puts $loaded $::env(SDU_ROUTE_SNAPSHOT)
 close $loaded
 puts "route_resume: taken up from $::env(SDU_ROUTE_SNAPSHOT)"
 
+# PINS THE ROUTER FOUND WITHOUT ACCESS
+# On a wired database the router can stop in its first iteration with
+# DRT-1231 (a pin that has no access point inside the worker that holds
+# its net's wires). The stage then lists those pins in SDU_ROUTE_UNWIRE and
+# takes the route up again from the same snapshot; the wires of each listed
+# pin's net are removed here, so that the router routes that net again from
+# its global route.
+if {[info exists ::env(SDU_ROUTE_UNWIRE)] && [file exists $::env(SDU_ROUTE_UNWIRE)]} {
+  set block [ord::get_db_block]
+  set unwired 0
+  set f [open $::env(SDU_ROUTE_UNWIRE)]
+  foreach pin [split [read $f] "\n"] {
+    if {$pin eq ""} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { error "route_resume: pin $pin is not in the database" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  close $f
+  puts "route_resume: wires of $unwired nets removed for pins without access"
+}
+
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
 

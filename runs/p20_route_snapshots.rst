@@ -63,4 +63,25 @@ At 09:21 ``make route`` was run again in the same build folder with the flow of 
     route: taking the route up from .../results/route_snapshots/drt_iter0.odb
     route_resume: taken up from route_snapshots/drt_iter0.odb
 
-Taken up after the first iteration, the route skips the second and third iterations' rip-up of every net in each worker (their incremental form routes only nets without wires) and repairs the first iteration's 64,205 violations with the fourth iteration's settings on. So this route is not the one that an unbroken run makes, and its figures will differ from those of a route from the global routes.
+Taken up after the first iteration, the route would skip the second and third iterations' rip-up of every net in each worker (their incremental form routes only nets without wires) and repair the first iteration's 64,205 violations with the fourth iteration's settings on, so it would not be the route that an unbroken run makes.
+
+Pins without access on the wired database
+-----------------------------------------
+
+The first take-up stopped six minutes into the router's first (incremental) iteration, at about 10%::
+
+    [ERROR DRT-1231] Pin u_back/u_satd/strip\[1\]\[162\]$_DFFE_PP_/D does not have access point
+    ... (five pins in all, in the SATD strip and the interpolator's windows)
+    Error: route_resume.tcl, 52 DRT-1231
+    route: the route taken up from .../route_snapshots/drt_iter0.odb failed
+
+The platform's router raises DRT-1231 when a worker holds a net's pin but none of the pin's access points lies inside that worker's box; on a database read with wires, the nets already wired are built from their wires rather than from their global routes, and some pins then fall on a worker's edge. Sign-off's notes on closure describe the same stop for an ECO's routing and its remedy, to remove those nets' wires and route again. Commit 86971c2 puts that into the stage: the pins that the router names are listed beside the snapshot, their nets' wires are removed after loading, and the route is taken up again from the same snapshot, up to six rounds (tried on ``gcd`` with two nets unwired, which were routed again, to 0 violations).
+
+The second take-up, at 09:44, removed the five nets' wires and passed the first stop, then met four more such pins between 20% and 30% of the iteration (in the SATD strip, the neighbor store and the interpolator), so each round moves the stop only a little further into the die.
+
+What taking a route up costs here
+---------------------------------
+
+The incremental first iteration of the second take-up went no faster than a first iteration from the global routes: 20% at 13 min 30 s and 30% at 14 min 54 s, against 9 min 17 s and 11 min 33 s in this run's own first iteration, at 44.5 to 45.1 GB, since every worker is built and checked over the whole die whether or not it has a net to route. Taken up from any snapshot, the router runs three such passes before it goes on with its fourth iteration's settings, about three and a half hours on this machine at that pace, which is more than the two iterations that a snapshot after the second iteration would save, and it passes again through the fourth and later iterations' settings that a later snapshot had already been through. Together with the rounds of pins without access, taking a route up from a snapshot does not shorten the route on this machine, and it gives a route other than the unbroken one. The second take-up was stopped at 10:07, with about two and a half hours left in the working session, too few for its three incremental passes.
+
+The snapshots stay in the flow, since they keep a route's progress for reading (their own cost, one 314 MB write an iteration, was not timed apart), but a route longer than a working session is not finished by them on this machine. This is the third attempt at a route that fits a working session here, after cutting the router's pin access from a quarter of an hour to seconds by padding (run P13) and lowering the first iteration's violations by relieving the neighbor store (run P14); the route of the current flow needs about six hours on this machine and about two and a half on run P16's.

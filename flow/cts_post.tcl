@@ -419,6 +419,54 @@ if {!$root_used} {
   odb::dbNet_destroy [$block findNet sram_clk_root]
 }
 detailed_placement
+
+# TRIM ON THE LEGAL PLACEMENT
+# An extra buffer at a macro is worth 12 to 25 ps at FF, more than the
+# band's 15 ps on some taps, and the legalization after the last round
+# moves a chain by about 5 ps: in run P19 u_patch_buf00 could stand only at
+# about 38 or 57 ps, and ended at 38.3 ps. So a chain still outside the band
+# on the legal placement is trimmed by a finer step: one of its BUFx4 at a
+# time, from the macro back, becomes a BUFx6f (faster, where the advance is
+# short) or a BUFx2 (slower, where it is long), the placement is legalized
+# and the advance measured again, up to four cells a chain.
+set ::trim_fast [sdu_master BUFx6f_ASAP7_75t_L]
+set ::trim_slow [sdu_master BUFx2_ASAP7_75t_L]
+proc sdu_trim_chains {limit} {
+  set block [ord::get_db_block]
+  set trimmed [dict create]
+  for {set step 1} {$step <= $limit} {incr step} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] - - means
+    set changed 0
+    dict for {name chain} $::chains {
+      set advance [expr {[dict get $means fast] - [sdu_arrival $name/clk fast]}]
+      if {$advance >= $::advance_min && $advance <= $::advance_max} continue
+      set master [expr {$advance < $::advance_min ? $::trim_fast : $::trim_slow}]
+      set done [expr {[dict exists $trimmed $name] ? [dict get $trimmed $name] : {}}]
+      set cell ""
+      foreach inst_name [lreverse [dict get $chain made]] {
+        set inst [$block findInst $inst_name]
+        if {[[$inst getMaster] getName] eq [$::chain_buffer getName] && $inst_name ni $done} {
+          set cell $inst
+          break
+        }
+      }
+      if {$cell eq ""} {
+        puts [format "cts_post: trim %s advance %.1f ps (fast), no BUFx4 left to trim" $name [expr {$advance * 1e12}]]
+        continue
+      }
+      puts [format "cts_post: trim %d %s advance %.1f ps (fast), %s becomes %s" $step $name \
+        [expr {$advance * 1e12}] [$cell getName] [$master getName]]
+      $cell swapMaster $master
+      dict lappend trimmed $name [$cell getName]
+      set changed 1
+    }
+    if {!$changed} break
+    detailed_placement
+  }
+}
+sdu_trim_chains 4
+
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -67,7 +67,7 @@ tree stage                    12      49 min 18 s 4.5 GB   P19, nine SRAM chain 
 global routing and repair     12      17 min 17 s 6.4 GB   P19
 detailed routing, iteration 0 14      1 h 10 min  47.8 GB  P20, a machine of P17's kind, 19.5 GB of it paged out (the machine's 67.5 GB in all)
 detailed routing, iteration 1 14      over 66 min 64.5 GB  P20, killed by the kernel at 80% with zswap on and the swap file full
-taken up, incremental pass    14      about 1 h   45.1 GB  P20, 30% in 14 min 54 s against 11 min 33 s from the global routes; stopped
+taken up, incremental pass    14      about 1 h   45.1 GB  P20, estimated from its pace: 30% in 14 min 54 s against 11 min 33 s from the global routes; stopped there
 ============================= ======= =========== ======== =============================================================
 
 Runs P13 on were made on a new machine, about 1.8 times faster single-threaded than the earlier one (synthesis), so times before and after P13 do not compare. Padding the cells took pin access from a quarter of an hour per routing stage to seconds. Detailed routing and the whole sign-off take most of the time, and the router pages once it passes the machine's memory. A ``make signoff`` has not yet been timed, since no run of the current flow has reached the router's end.

@@ -23,7 +23,7 @@ Figures of run P19 are from its tree and global-routing stages and `make timing-
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `--only mutants`, RTL a1b6d16 |
 | core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | current flow: −14.7 ps after the tree (placement parasitics), −2.0 ps (TNS −4.4 ps) after global routing and its repair (P19; P14 to P18 with the earlier tree stage: −3.0 ps, TNS −8.8 ps); routed (P6): WNS −9.2 ps, 8 of 59,908 endpoints, TNS −40.7 ps (`func`, SS, extracted) | P19 tree and global-route stages, flow of the commit that adds `runs/p19_clock_slew.rst`; P6 whole sign-off |
 | hold | 8 ps uncertainty; repaired after the tree with a 15 ps margin and after global routing with 5 ps | current flow: +14.7 ps after the tree, +2.6 ps (TNS 0) after global routing and its repair (P19; P14 to P18: −2.6 ps, TNS −4.6 ps, both corners in one session); routed (P6, 5 ps margin then): −42.1 ps at FF over 1,046 endpoints, mostly scan inputs | P19, as above; P6 whole sign-off |
-| SRAM clock advance | 40 ps at FF (plan, DR-9; the flow aims at 40 to 55 ps) | current flow (P19): nine of ten macros at 40.9 to 54.2 ps at FF after the tree's repair, `u_patch_buf00` at 38.3 ps, 1.7 ps short; P14 to P18 with the earlier chain ends: all ten at 40.9 to 50.6 ps | P19 and P18 tree stages |
+| SRAM clock advance | 40 ps at FF (plan, DR-9; the flow aims at 40 to 55 ps) | current flow (P21): all ten macros at 40.9 to 54.2 ps at FF after the tree's repair, `u_patch_buf00` trimmed from 38.3 to 43.7 ps by one BUFx6f (P19 without the trim: 38.3 ps) | P21 tree stage, commit 2829954 |
 | clock insertion | as short as the tree allows (OCV costs 5% of every unshared clock path) | mean register clock arrival 592.2 ps at SS, 360.7 ps at FF (P14), against 671.1 and 407.6 ps (P10); largest setup skew 365.8 ps against 552.4 ps, most of it at the lanes gate's clones | P14, P10 tree stages |
 | utilization of the L-shaped core | 53% at the start | P10: 53.15% at the floorplan, 56.91% after the tree with hold to 15 ps; P6: 53.04% and 55.68% (routing adds no cell) | P10, P6 |
 | outline | 2:1 rectangle, north-east notch W/3 x H/2 | die 421.20 x 210.60 um, notch 140.40 x 105.30 um | P6 |
@@ -65,7 +65,7 @@ Closed (landed and passing):
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - everything measured by the sign-off on a routed database of the current flow: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match on the routed netlist, gate-level simulation and equivalence; the current tree stage (run P19) has not been routed in detail, and run P16's routed database of the earlier tree stage is gone with its machine;
 - the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release: on the slower machines of runs P17 and P18 the flow before the sign-off needs about 7 h 30 min (1 h 36 min to global routing, about 5 h 30 min of detailed routing at P17's and P18's router pace), beyond the six hours asked of `make signoff` and beyond a working session; run P18 was stopped in its second router iteration (`runs/p18_clean_clone.rst`), and run P20 showed that taking a stopped route up from a snapshot does not save the time (`runs/p20_route_snapshots.rst`); with the padding that cut pin access (run P13) and the store relief that cut the first iteration's violations (run P14), that makes three attempts at a route within a working session on this machine kind, and the route stays at about six hours here (about two and a half on run P16's machine);
-- clock-pin slew and port skew are measured by the sign-off only on a routed database. Run P18's global routes showed 35 clock pins over the 60 ps bar at TT, behind the SRAM chains' ICGx1 and BUFx4 ends and the leaf buffers of `u_gate_hyp1` that the tree builder left up to 69 um from their registers; the tree stage now ends each chain in an ICGx5 or a BUFx12 and moves such leaves to their registers, and run P19 reads no clock pin over 60 ps at any corner at global routing (`runs/p19_clock_slew.rst`). Every port register is within 34.1 ps of the mean in both runs (run P17's reading of 48 ps had taken derated clock arrivals from path reports). Run P19 leaves `u_patch_buf00`'s SRAM clock advance at 38.3 ps at FF, 1.7 ps below the plan's band, and its tree stage reads setup −14.7 ps before the repair on the routes (−2.0 ps after it);
+- clock-pin slew and port skew are measured by the sign-off only on a routed database. Run P18's global routes showed 35 clock pins over the 60 ps bar at TT, behind the SRAM chains' ICGx1 and BUFx4 ends and the leaf buffers of `u_gate_hyp1` that the tree builder left up to 69 um from their registers; the tree stage now ends each chain in an ICGx5 or a BUFx12 and moves such leaves to their registers, and run P19 reads no clock pin over 60 ps at any corner at global routing (`runs/p19_clock_slew.rst`). Every port register is within 34.1 ps of the mean in both runs (run P17's reading of 48 ps had taken derated clock arrivals from path reports). Run P19 left `u_patch_buf00`'s SRAM clock advance at 38.3 ps at FF, 1.7 ps below the plan's band; the tree stage now trims such a chain by one cell at a time on the legal placement, and run P21 (`runs/p21_chain_trim.rst`) brings it to 43.7 ps with all ten macros in the band and the same global-route figures as P19, but has not had `make timing-ports` or detailed routing. The tree stage reads setup −14.7 ps before the repair on the routes (−2.0 ps after it);
 - the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
 - the scan chains grouped by clock gate nearly double the scan wire (47.6 to 93.0 mm on run P10's placement), most of it in the neighbor store, whose entries' bits are spread over the whole store; its effect on routing has been read only at global routing (1,502,814 um against 1,476,413 in P10);

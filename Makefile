@@ -162,11 +162,14 @@ route: $(RESULTS)/5_route.odb
 # stage gets swap up to 80 GB of memory and swap together. The router
 # writes a snapshot after every iteration, and a route that stopped with its
 # session is taken up from the newest snapshot of the same route inputs
-# (flow/route_resume.tcl); a snapshot that does not load, such as one cut off
-# while it was written, gives way to the one before it. Where the router
-# stops on pins without access (DRT-1231), those pins are listed beside the
-# snapshot, their nets' wires are removed, and the route is taken up again
-# from the same snapshot, up to six rounds; the list stays for later runs.
+# (flow/route_resume.tcl): the router runs one incremental pass over the
+# wired snapshot and then its own schedule from the iteration after the
+# snapshot's, one iteration at a time. A snapshot that does not load, such
+# as one cut off while it was written, gives way to the one before it. Where
+# the router stops on pins without access (DRT-1231), those pins are listed
+# beside the snapshot, their nets' wires are removed, and the route is taken
+# up again from the same snapshot, up to six rounds; the list stays for
+# later runs.
 SNAPSHOTS := $(RESULTS)/route_snapshots
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	bash scripts/route_memory.sh

@@ -24,4 +24,18 @@ No overflow (``GRT-0096``: 0 / 0 / 0 on every layer), 1,549,182 um of wire (P19:
     worst slack max -73.2    tns max -2293.1    worst slack min -8.0    tns min -26.8
     worst slack max -2.0     tns max -4.4       worst slack min 2.6     tns min 0.0
 
-the same figures as P19. ``make timing-ports`` (clock-pin slew and port skew, one corner a session) was not run on this database before the working session ended, so P19's readings stand for the unchanged rest of the tree; the one new cell drives the same two-cell chain end. P21 has not been routed in detail.
+the same figures as P19. P21 has not been routed in detail here; its global routes are routed in detail by run P22.
+
+Clock-pin slew and port skew
+----------------------------
+
+``make timing-ports`` (``flow/port_paths.tcl``, one corner a session) ran on P21's global routes in the next working session, beside the start of run P22's router, and read at each corner what P19 read (``5_1_grt_port_paths_<corner>.log``)::
+
+    port_paths: 5_1_grt fast: 1466 port registers, offsets -10.2 to 31.8 ps from their clock's mean
+    port_paths: 5_1_grt fast: 29285 register clock pins, slew up to 47.1 ps, 0 over 60 ps
+    port_paths: 5_1_grt slow: 1466 port registers, offsets -17.5 to 30.7 ps from their clock's mean
+    port_paths: 5_1_grt slow: 29285 register clock pins, slew up to 55.1 ps, 0 over 60 ps
+    port_paths: 5_1_grt typical: 1466 port registers, offsets -12.7 to 32.1 ps from their clock's mean
+    port_paths: 5_1_grt typical: 29285 register clock pins, slew up to 48.3 ps, 0 over 60 ps
+
+The largest clock-pin slews are the same pins as in P19 (55.1 ps at ``u_patch_buf11``'s clock pin at SS, 48.3 ps at a neighbor-store register at TT); the trimmed chain's end at ``u_patch_buf00`` is not among them. Every port register stays within the 42.1 ps bar at every corner.

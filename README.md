@@ -39,8 +39,8 @@ Figures of run P19 are from its tree and global-routing stages and `make timing-
 | DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
 | RTL match | the final netlist matches the RTL | current flow: passes every item on the placed database (29,414 of 29,627 registers proved, 213 of 90,180 compare points on 64 random runs of 20,000 cycles), with equivalence to the synthesized netlist and all 20 gate-level runs; failed on the routed design of P6's older flow (4,707 of 27,748 registers); not yet run on a routed database of the current flow | P17, `--only rtl,equiv,gatesim -D stage=3_place`, commit 0ca0d15 |
-| port skew | registers on port paths within 5% of the period (42.1 ps) of their clock's mean arrival at every corner | current flow at global routing (P19, one corner a session): all 1,466 port registers within −10.2 to +31.8 ps at FF, −17.5 to +30.7 ps at SS and −12.7 to +32.1 ps at TT (P18: up to +34.1 ps); routed (P6): 3 of 1,205 port registers 49.7 ps late | P19 and P18 `make timing-ports`; P6 whole sign-off |
-| clock-pin slew | at most 60 ps at TT (ASAP7) | current flow at global routing (P19, one corner a session): no clock pin over 60 ps at TT (largest 48.3 ps; 55.1 ps at SS); with the earlier tree stage (P18): 35 pins over 60 ps at TT, worst 155.2 ps at an SRAM clock pin and 88.5 ps at a register | P19 and P18 `make timing-ports` |
+| port skew | registers on port paths within 5% of the period (42.1 ps) of their clock's mean arrival at every corner | current flow at global routing (P19, and P21 with the same readings; one corner a session): all 1,466 port registers within −10.2 to +31.8 ps at FF, −17.5 to +30.7 ps at SS and −12.7 to +32.1 ps at TT (P18: up to +34.1 ps); routed (P6): 3 of 1,205 port registers 49.7 ps late | P21, P19 and P18 `make timing-ports`; P6 whole sign-off |
+| clock-pin slew | at most 60 ps at TT (ASAP7) | current flow at global routing (P19, and P21 with the same readings; one corner a session): no clock pin over 60 ps at TT (largest 48.3 ps; 55.1 ps at SS); with the earlier tree stage (P18): 35 pins over 60 ps at TT, worst 155.2 ps at an SRAM clock pin and 88.5 ps at a register | P21, P19 and P18 `make timing-ports` |
 | power with the workload's activity | reported | 123.4 mW (sign-off's `power`, SRAM power from their Liberty only) | P6, whole sign-off |
 
 Figures that rest on the fakeram views (macro timing, power) are estimates, because those views are abstract and typical only.
@@ -65,7 +65,7 @@ Closed (landed and passing):
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - everything measured by the sign-off on a routed database of the current flow: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match on the routed netlist, gate-level simulation and equivalence; the current tree stage (run P19) has not been routed in detail, and run P16's routed database of the earlier tree stage is gone with its machine;
 - the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release: on the slower machines of runs P17 and P18 the flow before the sign-off needs about 7 h 30 min (1 h 36 min to global routing, about 5 h 30 min of detailed routing at P17's and P18's router pace), beyond the six hours asked of `make signoff` and beyond a working session; run P18 was stopped in its second router iteration (`runs/p18_clean_clone.rst`), and run P20 showed that taking a stopped route up from a snapshot does not save the time (`runs/p20_route_snapshots.rst`); with the padding that cut pin access (run P13) and the store relief that cut the first iteration's violations (run P14), that makes three attempts at a route within a working session on this machine kind, and the route stays at about six hours here (about two and a half on run P16's machine);
-- clock-pin slew and port skew are measured by the sign-off only on a routed database. Run P18's global routes showed 35 clock pins over the 60 ps bar at TT, behind the SRAM chains' ICGx1 and BUFx4 ends and the leaf buffers of `u_gate_hyp1` that the tree builder left up to 69 um from their registers; the tree stage now ends each chain in an ICGx5 or a BUFx12 and moves such leaves to their registers, and run P19 reads no clock pin over 60 ps at any corner at global routing (`runs/p19_clock_slew.rst`). Every port register is within 34.1 ps of the mean in both runs (run P17's reading of 48 ps had taken derated clock arrivals from path reports). Run P19 left `u_patch_buf00`'s SRAM clock advance at 38.3 ps at FF, 1.7 ps below the plan's band; the tree stage now trims such a chain by one cell at a time on the legal placement, and run P21 (`runs/p21_chain_trim.rst`) brings it to 43.7 ps with all ten macros in the band and the same global-route figures as P19, but has not had `make timing-ports` or detailed routing. The tree stage reads setup −14.7 ps before the repair on the routes (−2.0 ps after it);
+- clock-pin slew and port skew are measured by the sign-off only on a routed database. Run P18's global routes showed 35 clock pins over the 60 ps bar at TT, behind the SRAM chains' ICGx1 and BUFx4 ends and the leaf buffers of `u_gate_hyp1` that the tree builder left up to 69 um from their registers; the tree stage now ends each chain in an ICGx5 or a BUFx12 and moves such leaves to their registers, and run P19 reads no clock pin over 60 ps at any corner at global routing (`runs/p19_clock_slew.rst`). Every port register is within 34.1 ps of the mean in both runs (run P17's reading of 48 ps had taken derated clock arrivals from path reports). Run P19 left `u_patch_buf00`'s SRAM clock advance at 38.3 ps at FF, 1.7 ps below the plan's band; the tree stage now trims such a chain by one cell at a time on the legal placement, and run P21 (`runs/p21_chain_trim.rst`) brings it to 43.7 ps with all ten macros in the band and the same global-route figures as P19, and `make timing-ports` reads on its global routes what P19 read at every corner; its detailed routing is run P22. The tree stage reads setup −14.7 ps before the repair on the routes (−2.0 ps after it);
 - the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
 - the scan chains grouped by clock gate nearly double the scan wire (47.6 to 93.0 mm on run P10's placement), most of it in the neighbor store, whose entries' bits are spread over the whole store; its effect on routing has been read only at global routing (1,502,814 um against 1,476,413 in P10);

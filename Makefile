@@ -89,7 +89,7 @@ $(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,eco,$(ECO_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc flow/eco_hold.tcl)
 
 $(STAMPS)/eco_route.sha: $(RESULTS)/5_5_eco_edit.odb FORCE
-	$(call stamp,eco_route,ECO_ROUTE_END_ITERATION,$(RESULTS)/5_5_eco_edit.odb flow/eco_route.tcl)
+	$(call stamp,eco_route,ECO_ROUTE_END_ITERATION,$(RESULTS)/5_5_eco_edit.odb flow/eco_route.tcl flow/drt_steps.tcl)
 
 $(STAMPS)/final.sha: $(RESULTS)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/$(FINAL_INPUT).odb constraints/func.sdc flow/set_rc.tcl \
@@ -210,9 +210,19 @@ $(RESULTS)/5_5_eco_edit.odb: $(STAMPS)/eco.sha
 	$(call tree_sdc,5_route.sdc)
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco run
 
+# Pins that the router finds without access (DRT-1231) are listed and
+# their nets' wires removed before the next try, up to six tries.
 $(RESULTS)/5_5_eco.odb: $(STAMPS)/eco_route.sha
 	bash scripts/route_memory.sh
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run
+	@unwire=$(OBJECTS)/eco_unwire.txt; rm -f $$unwire; \
+	for round in 1 2 3 4 5 6; do \
+	  if SDU_ROUTE_UNWIRE=$$unwire $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run; then exit 0; fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/5_6_eco_route.log); \
+	  if [[ -z $$pins ]]; then echo "eco: the ECO's routing failed"; exit 1; fi; \
+	  echo "$$pins" >> $$unwire; \
+	  echo "eco: $$(echo "$$pins" | wc -l) pins without access (DRT-1231), their nets to be routed again"; \
+	done; \
+	echo "eco: pins without access after six tries"; exit 1
 
 # FILL, FINAL REPORT AND GDS
 final: $(RESULTS)/6_final.gds

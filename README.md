@@ -70,7 +70,7 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
 - the scan chains grouped by clock gate nearly double the scan wire (47.6 to 93.0 mm on run P10's placement), most of it in the neighbor store, whose entries' bits are spread over the whole store; its effect on routing has been read only at global routing (1,502,814 um against 1,476,413 in P10);
 - setup at placement was −45.1 ps in run P11 and −46.9 ps in run P13 at interpolator `vertical_part_q` registers (+23.0 ps in P10); the tree stage repaired it, and the cause was not traced;
-- the hold ECO on the routed database (`make eco`) has never finished its own routing (run P8, bounded then at two iterations); its detailed routing now runs to the router's own end, since on a wired database the router's first three iterations route only the nets without wires (its incremental mode, seen in `runs/p20_route_snapshots.rst`), and this has not yet run; the default flow does not use it;
+- the hold ECO on the routed database (`make eco`) has never finished its own routing on this design (run P8, bounded then at two iterations). Its routing now drives the router one iteration at a time (`flow/drt_steps.tcl`): one incremental pass, which routes the nets that the ECO left without wires, then the router's schedule from its fourth iteration to no violation, where the router's own schedule would first run three incremental passes of about an hour each here; pins without access (DRT-1231) have their nets' wires removed and the routing is run again, up to six tries. It was tried on the platform's `gcd` design with five nets unwired (11 violations after the incremental pass, 0 after the next iteration), not yet on this design; the default flow does not use it;
 - views: `make views` has run once, on a globally routed stand-in; extraction, the SPEF views and the GDS copy have not run on a routed database, and the Liberty models carry no OCV derate, so the SoC must add the margins that `doc/integration.rst` gives;
 - figures of run P6 that no later run has replaced: DRC (683 M7 width markers, which the M7 and M8 straps since run P9 answer), IR drop (3.15% on VDD in a strip that the row cut since run P9 removes), LVS (200 shorts from unfinished routing), port skew (3 registers 49.7 ps late against 42.1 ps) and slew (86 pins over 0.32 ns);
 - the temporal latency is exactly at its bound of 14 cycles, so no later change may add a cycle ahead of the first request;

@@ -16,7 +16,10 @@ iteration  elapsed         violations P20 / P16              note
 2          55 min 1 s      7,505      – / 7,261
 3          31 min 7 s      456        – / 582
 4          15 min 22 s     39         –
-5 on       ITER5
+5          22 min 53 s     19         –                      the router's guides-tiles pass, mostly on one thread
+6          11 min 56 s     15         –                      guides tiles
+7          13 min 10 s     15         –                      guides tiles, no change
+8          stopped         –          –                      the router's stubborn-tiles pass, stopped with the session
 ========== =============== ========== ====================== ==================================================
 
 The first iteration's violations by class are those of runs P14 and P20: 18,051 end-of-line keep-out on M2, 13,444 rechecks on M2, 5,251 shorts on M2, 3,366 metal spacing on M3; 1,218,927 um of wire and 2,055,845 vias. Its snapshot ``drt_iter0.odb`` is 314 MB.
@@ -49,3 +52,10 @@ The ECO's routing one iteration at a time
 -----------------------------------------
 
 ``flow/eco_route.tcl`` routes after the hold ECO the same way: the incremental pass, then the table from its fourth row (the first that repairs violations), to no violation or to ``ECO_ROUTE_END_ITERATION``; where the router stops on pins without access (DRT-1231) the stage lists them, removes their nets' wires and tries again, up to six times. Tried on ``gcd``'s routed database with three nets unwired and two more listed as pins without access (their wires removed by the script): 11 violations after the incremental pass, 0 after the next iteration, every net routed. The stage's loop was run with the platform's run replaced by a stand-in that stopped twice on DRT-1231 and then passed (the listed pins reached the second try), and by one that failed otherwise (the stage stopped with ``eco: the ECO's routing failed``). The ECO has not yet run on this design.
+
+Where the route stood when the session ended
+--------------------------------------------
+
+After its seventh iteration (about 5 h 10 min of routing, from 12:55) the route had 15 violations left and had not changed them in its last iteration; the router went on with its stubborn-tiles pass, and the working session had to land before it ended, which stopped it. Its snapshots after iterations 0 to 7 (``results/route_snapshots/drt_iter<N>.odb``, about 314 MB each) stay in the build folder on this machine with the route stamp that they belong to, so that ``make route`` there takes the route up from ``drt_iter7.odb``: one incremental pass (as long as a first iteration, about an hour here), then the router's schedule from its eighth iteration (``flow/drt_steps.tcl``). The router's report after iteration 7 (``reports/5_route_drc.rpt-7.rpt``, written after every iteration with its report debug level) holds 15 markers: 8 metal spacing, 3 end-of-line keep-out, 3 shorts and 1 end-of-line spacing, on M2 to M4. Eleven of them lie in the neighbor store's clock gates between x 93 and 112 um, y 23 and 72 um, and ten of those have the root net of a neighbor-store entry's gated clock as a source (``clknet_0_u_front/u_nbr_store/g_entry[36].entry_clk`` in eight, five of them against ``g_entry[5]``'s net, the rest against the VDD and VSS rails); the stacked gate outputs of two entries meet at about (109.9, 60.8) um on M4. This is the crowd of entry clock gates in the neighbor store that the tree stage spreads (runs P4, P11), and it was not changed in this session; whether the stubborn-tiles pass clears it is not known. Against P16's route of the earlier tree stage on a faster machine (nine iterations to 0 in 2 h 25 min), this route's first five iterations ended at nearly the same counts, and it took about 2.1 times as long.
+
+So no routed database of the current flow exists yet, and the final stage, the project's checks on the routed database, the views and the whole sign-off have not run on it.

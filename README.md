@@ -6,7 +6,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Final database of run P16 (`6_final.odb`; RTL of commit a1b6d16, flow of commit 7341d7a, routed by the router to its own end with no violation), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, the rows of `signoff/pending` stand, and release 1.0 has not been made. Run P16 (record `runs/p16_converged_route.rst`) routed the flow of commit 7341d7a to the router's own end with no violation and passed the project's own checks on the final database, on a machine since replaced. Two clean-clone `make signoff` runs on slower machines of the same kind, P17 (commit 0ca0d15) and P18 (commit c7205a3, record `runs/p18_clean_clone.rst`), rebuilt the flow to global routing with the same figures, and neither could route to the end within a working session: P18's first router iteration took 58 min 49 s (65,695 violations) against P16's 28 min 18 s, and at that pace the route needs about 5 h 30 min, so the six hours asked of `make signoff` hold, if at all, only on a machine as fast as P16's. P18's global routes showed a new miss of the `clocks` class, 35 clock pins over the sign-off's 60 ps slew at TT. The tree stage now answers it (run P19, record `runs/p19_clock_slew.rst`, on P18's placement): no clock pin over 60 ps at any corner at global routing, every port register within 32.1 ps of the mean, setup −2.0 ps and hold +2.6 ps after the repair on the global routes. Run P20 (record `runs/p20_route_snapshots.rst`) routed P19's global routes in detail with a snapshot after every iteration: its first iteration left 64,205 violations in 1 h 10 min, and its second was killed by the kernel at 80% after zswap, turned on by hand, had taken memory without adding swap room; taking the route up from the snapshot was then stopped by pins without access (DRT-1231) in each round, and each of the router's three incremental passes takes as long as a first iteration, so on this machine a snapshot does not shorten a route, and no routed database of the current flow exists. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
+The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, the rows of `signoff/pending` stand, and release 1.0 has not been made. Run P16 (record `runs/p16_converged_route.rst`) routed the flow of commit 7341d7a to the router's own end with no violation and passed the project's own checks on the final database, on a machine since replaced. Two clean-clone `make signoff` runs on slower machines of the same kind, P17 (commit 0ca0d15) and P18 (commit c7205a3, record `runs/p18_clean_clone.rst`), rebuilt the flow to global routing with the same figures, and neither could route to the end within a working session: P18's first router iteration took 58 min 49 s (65,695 violations) against P16's 28 min 18 s, and at that pace the route needs about 5 h 30 min, so the six hours asked of `make signoff` hold, if at all, only on a machine as fast as P16's. P18's global routes showed a new miss of the `clocks` class, 35 clock pins over the sign-off's 60 ps slew at TT. The tree stage now answers it (run P19, record `runs/p19_clock_slew.rst`, on P18's placement): no clock pin over 60 ps at any corner at global routing, every port register within 32.1 ps of the mean, setup −2.0 ps and hold +2.6 ps after the repair on the global routes. Run P20 (record `runs/p20_route_snapshots.rst`) routed P19's global routes in detail with a snapshot after every iteration: its first iteration left 64,205 violations in 1 h 10 min, and its second was killed by the kernel at 80% after zswap, turned on by hand, had taken memory without adding swap room; taking the route up from the snapshot was then stopped by pins without access (DRT-1231) in each round, and each of the router's three incremental passes takes as long as a first iteration, so on this machine a snapshot does not shorten a route, and no routed database of the current flow exists. Run P22 (record `runs/p22_route.rst`) routed run P21's global routes (the current flow, commit 2829954) on the same machine: 64,249 violations after its first iteration (58 min), 10,256 after its second (1 h 34 min), 7,505, 456, 39 and 19 after the next four, and 15 after its seventh, about 5 h 10 min in; it was still in its eighth iteration (the router's stubborn-tiles pass on the last 15 violations) when the session had to land, so it was stopped with a snapshot after every iteration kept on the machine. A stopped route is now taken up one router iteration at a time (`flow/drt_steps.tcl`): one incremental pass instead of three, tried on the platform's `gcd` design. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
 
 The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet (section Detailed routing of runs P13 and P14 below). Since run P19 the tree stage also moves leaf buffers that the tree builder left more than 20 um from their registers to them, and ends each SRAM clock chain beside its macro in an ICGx5 or a BUFx12, so that no clock pin sees more than 60 ps of slew at TT on the global routes.
 
@@ -34,7 +34,7 @@ Figures of run P19 are from its tree and global-routing stages and `make timing-
 | cells | at most 352,000 after synthesis (twice the 176,000 measured at 16 lanes; the requirements' 50,000 was an estimate) | P10: 177,413 after synthesis, 198,693 standard cells after the tree; P6: 176,141 after synthesis, 189,418 routed; the size check passes on P10's synthesized netlist (166,966 cells as it counts them, against 352,000) | P10, `--only size` |
 | scan | core and ring chains apart, none ending on a synchronizer; every chain shifts | 8 chains, 29,275 scan flops, check passes on the routed database; the gate-level shift simulation passes on the final netlist (`SCAN SHIFT PASS: 8 chains, 29275 flops`) | P16 (P6: 29,286 flops) |
 | reset | no valid or ready output unknown after reset (four-state simulation) | passes on the final netlist: 9 control outputs known from reset cycle 4 | P16, P6 |
-| detailed routing | no violation | 0 violations in the router's own count after nine iterations to its own end (2 h 25 min at 14 threads, 64.5 GB of memory and swap); the sign-off's routing check has not yet run on it (P6: 3,671 after three bounded iterations) | P16, flow of commit 7341d7a |
+| detailed routing | no violation | current flow (P22, flow of commit 2829954): 64,249, 10,256, 7,505, 456, 39, 19 and 15 violations after iterations 0 to 7 of the router's own schedule (the last two without change), about 5 h 10 min at 14 threads on this machine, stopped in iteration 8 with the session; earlier tree stage (P16): 0 violations after nine iterations to the router's own end (2 h 25 min, 64.5 GB of memory and swap); the sign-off's routing check has not yet run on either (P6: 3,671 after three bounded iterations) | P22, commit 2829954; P16, flow of commit 7341d7a |
 | static IR drop | within 2.5% per rail | VDD 3.15% (22 mV) at one strip of two rows between the west column-window macros, 2.40% elsewhere; VSS within the limit | P6, whole sign-off |
 | DRC | nothing beyond a stock block's classes | 683 M7 width markers on the grid's via-stack pads and 100 routing markers in ten rules, on 190 of 946 windows | P6, whole sign-off |
 | LVS | every pin on its net | 200 shorts, from routing left unfinished | P6, whole sign-off |
@@ -64,7 +64,7 @@ Closed (landed and passing):
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - everything measured by the sign-off on a routed database of the current flow: DRC, LVS, the routing check, static IR drop, extracted timing, slew, port skew, the RTL match on the routed netlist, gate-level simulation and equivalence; the current tree stage (run P19) has not been routed in detail, and run P16's routed database of the earlier tree stage is gone with its machine;
-- the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release: on the slower machines of runs P17 and P18 the flow before the sign-off needs about 7 h 30 min (1 h 36 min to global routing, about 5 h 30 min of detailed routing at P17's and P18's router pace), beyond the six hours asked of `make signoff` and beyond a working session; run P18 was stopped in its second router iteration (`runs/p18_clean_clone.rst`), and run P20 showed that taking a stopped route up from a snapshot does not save the time (`runs/p20_route_snapshots.rst`); with the padding that cut pin access (run P13) and the store relief that cut the first iteration's violations (run P14), that makes three attempts at a route within a working session on this machine kind, and the route stays at about six hours here (about two and a half on run P16's machine);
+- the whole `signoff run` and `make signoff` from a clean clone, which have not run to their end on the current flow, so neither has the release: on the slower machines of runs P17 and P18 the flow before the sign-off needs about 7 h 30 min (1 h 36 min to global routing, about 5 h 30 min of detailed routing at P17's and P18's router pace), beyond the six hours asked of `make signoff` and beyond a working session; run P18 was stopped in its second router iteration (`runs/p18_clean_clone.rst`), and run P20 showed that taking a stopped route up with the router's own schedule does not save the time (`runs/p20_route_snapshots.rst`); with the padding that cut pin access (run P13) and the store relief that cut the first iteration's violations (run P14), that makes three attempts at a route within a working session on this machine kind. Run P22 routed the current flow to 15 violations in about 5 h 10 min here and was stopped in its eighth iteration with the session; its snapshots are kept for taking the route up one iteration at a time (one incremental pass, about an hour here, then the router's schedule), which has been tried on `gcd` only; and the route stays at about six hours here (about two and a half on run P16's machine);
 - clock-pin slew and port skew are measured by the sign-off only on a routed database. Run P18's global routes showed 35 clock pins over the 60 ps bar at TT, behind the SRAM chains' ICGx1 and BUFx4 ends and the leaf buffers of `u_gate_hyp1` that the tree builder left up to 69 um from their registers; the tree stage now ends each chain in an ICGx5 or a BUFx12 and moves such leaves to their registers, and run P19 reads no clock pin over 60 ps at any corner at global routing (`runs/p19_clock_slew.rst`). Every port register is within 34.1 ps of the mean in both runs (run P17's reading of 48 ps had taken derated clock arrivals from path reports). Run P19 left `u_patch_buf00`'s SRAM clock advance at 38.3 ps at FF, 1.7 ps below the plan's band; the tree stage now trims such a chain by one cell at a time on the legal placement, and run P21 (`runs/p21_chain_trim.rst`) brings it to 43.7 ps with all ten macros in the band and the same global-route figures as P19, and `make timing-ports` reads on its global routes what P19 read at every corner; its detailed routing is run P22. The tree stage reads setup −14.7 ps before the repair on the routes (−2.0 ps after it);
 - the timing record of the cost loop and the cancel fanout (`make loop-timing`, which reads the sign-off's extraction) has not run on a routed database;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;

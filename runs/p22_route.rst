@@ -56,6 +56,6 @@ The ECO's routing one iteration at a time
 Where the route stood when the session ended
 --------------------------------------------
 
-After its seventh iteration (about 5 h 10 min of routing, from 12:55) the route had 15 violations left and had not changed them in its last iteration; the router went on with its stubborn-tiles pass, and the working session had to land before it ended, which stopped it. Its snapshots after iterations 0 to 7 (``results/route_snapshots/drt_iter<N>.odb``, about 314 MB each) stay in the build folder on this machine with the route stamp that they belong to, so that ``make route`` there takes the route up from ``drt_iter7.odb``: one incremental pass (as long as a first iteration, about an hour here), then the router's schedule from its eighth iteration (``flow/drt_steps.tcl``). The router's report after iteration 7 (``reports/5_route_drc.rpt-7.rpt``, written after every iteration with its report debug level) holds 15 markers: 8 metal spacing, 3 end-of-line keep-out, 3 shorts and 1 end-of-line spacing, on M2 to M4. Fourteen of them lie between x 93 and 112 um and y 23 and 72 um, one at (222.8, 195.5) um. Eleven have the root net of a neighbor-store entry's gated clock as a source (``clknet_0_u_front/u_nbr_store/g_entry[36].entry_clk`` in eight, five of them against ``g_entry[5]``'s root net, the rest against the VDD and VSS rails; ``g_entry[0]``, ``[8]`` and ``[45]`` one each), and four markers sit at the same spot on M4, about (109.9, 60.8) um. Where the entry clock gates of those nets stand was not read. The tree stage spreads the neighbor store's clock gates (runs P4, P11); nothing was changed for these markers in this session, and whether the stubborn-tiles pass clears it is not known. Against P16's route of the earlier tree stage on a faster machine (nine iterations to 0 in 2 h 25 min), this route's first five iterations ended at nearly the same counts, and it took about 2.1 times as long.
+After its seventh iteration (about 5 h 10 min of routing, from 12:55) the route had 15 violations left and had not changed them in its last iteration; the router went on with its stubborn-tiles pass, and the working session ended before it did, which stopped it. Its snapshots after iterations 0 to 7 (``results/route_snapshots/drt_iter<N>.odb``, about 314 MB each) stay in the build folder on this machine with the route stamp that they belong to, so that ``make route`` there takes the route up from ``drt_iter7.odb``: one incremental pass (as long as a first iteration, about an hour here), then the router's schedule from its eighth iteration (``flow/drt_steps.tcl``). The router's report after iteration 7 (``reports/5_route_drc.rpt-7.rpt``, written after every iteration with its report debug level) holds 15 markers: 8 metal spacing, 3 end-of-line keep-out, 3 shorts and 1 end-of-line spacing, on M2 to M4. Fourteen of them lie between x 93 and 112 um and y 23 and 72 um, one at (222.8, 195.5) um. Eleven have the root net of a neighbor-store entry's gated clock as a source (``clknet_0_u_front/u_nbr_store/g_entry[36].entry_clk`` in eight, five of them against ``g_entry[5]``'s root net, the rest against the VDD and VSS rails; ``g_entry[0]``, ``[8]`` and ``[45]`` one each), and four markers sit at the same spot on M4, about (109.9, 60.8) um. Where the entry clock gates of those nets stand was not read. The tree stage spreads the neighbor store's clock gates (runs P4, P11); nothing was changed for these markers in this session, and whether the stubborn-tiles pass clears it is not known. Against P16's route of the earlier tree stage on a faster machine (nine iterations to 0 in 2 h 25 min), this route's first five iterations ended at nearly the same counts, and it took about 2.1 times as long.
 
 So no routed database of the current flow exists yet, and the final stage, the project's checks on the routed database, the views and the whole sign-off have not run on it.

@@ -6,7 +6,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Final database of run P16 (`6_final.odb`; RTL of commit a1b6d16, flow of commit 7341d7a, routed by the router to its own end with no violation), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings.
 
-The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, the rows of `signoff/pending` stand, and release 1.0 has not been made. Run P16 (record `runs/p16_converged_route.rst`) routed the flow of commit 7341d7a to the router's own end with no violation and passed the project's own checks on the final database, on a machine since replaced. Two clean-clone `make signoff` runs on slower machines of the same kind, P17 (commit 0ca0d15) and P18 (commit c7205a3, record `runs/p18_clean_clone.rst`), rebuilt the flow to global routing with the same figures, and neither could route to the end within a working session: P18's first router iteration took 58 min 49 s (65,695 violations) against P16's 28 min 18 s, and at that pace the route needs about 5 h 30 min, so the six hours asked of `make signoff` hold, if at all, only on a machine as fast as P16's. P18's global routes showed a new miss of the `clocks` class, 35 clock pins over the sign-off's 60 ps slew at TT. The tree stage now answers it (run P19, record `runs/p19_clock_slew.rst`, on P18's placement): no clock pin over 60 ps at any corner at global routing, every port register within 32.1 ps of the mean, setup −2.0 ps and hold +2.6 ps after the repair on the global routes. Run P20 (record `runs/p20_route_snapshots.rst`) routed P19's global routes in detail with a snapshot after every iteration: its first iteration left 64,205 violations in 1 h 10 min, and its second was killed by the kernel at 80% after zswap, turned on by hand, had taken memory without adding swap room; taking the route up from the snapshot was then stopped by pins without access (DRT-1231) in each round, and each of the router's three incremental passes takes as long as a first iteration, so on this machine a snapshot does not shorten a route, and no routed database of the current flow exists. Run P22 (record `runs/p22_route.rst`) routed run P21's global routes (the current flow, commit 2829954) on the same machine: 64,249 violations after its first iteration (58 min), 10,256 after its second (1 h 34 min), 7,505, 456, 39 and 19 after the next four, and 15 after its seventh, about 5 h 10 min in; it was still in its eighth iteration (the router's stubborn-tiles pass on the last 15 violations) when the session had to land, so it was stopped with a snapshot after every iteration kept on the machine. A stopped route is now taken up one router iteration at a time (`flow/drt_steps.tcl`): one incremental pass instead of three, tried on the platform's `gcd` design. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
+The block is **not signed off**: no `signoff run` of the current flow has been made on a routed database, the rows of `signoff/pending` stand, and release 1.0 has not been made. Run P16 (record `runs/p16_converged_route.rst`) routed the flow of commit 7341d7a to the router's own end with no violation and passed the project's own checks on the final database, on a machine since replaced. Two clean-clone `make signoff` runs on slower machines of the same kind, P17 (commit 0ca0d15) and P18 (commit c7205a3, record `runs/p18_clean_clone.rst`), rebuilt the flow to global routing with the same figures, and neither could route to the end within a working session: P18's first router iteration took 58 min 49 s (65,695 violations) against P16's 28 min 18 s, and at that pace the route needs about 5 h 30 min, so the six hours asked of `make signoff` hold, if at all, only on a machine as fast as P16's. P18's global routes showed a new miss of the `clocks` class, 35 clock pins over the sign-off's 60 ps slew at TT. The tree stage now answers it (run P19, record `runs/p19_clock_slew.rst`, on P18's placement): no clock pin over 60 ps at any corner at global routing, every port register within 32.1 ps of the mean, setup −2.0 ps and hold +2.6 ps after the repair on the global routes. Run P20 (record `runs/p20_route_snapshots.rst`) routed P19's global routes in detail with a snapshot after every iteration: its first iteration left 64,205 violations in 1 h 10 min, and its second was killed by the kernel at 80% after zswap, turned on by hand, had taken memory without adding swap room; taking the route up from the snapshot was then stopped by pins without access (DRT-1231) in each round, and each of the router's three incremental passes takes as long as a first iteration, so on this machine a snapshot does not shorten a route, and no routed database of the current flow exists. Run P22 (record `runs/p22_route.rst`) routed run P21's global routes (the current flow, commit 2829954) on the same machine: 64,249 violations after its first iteration (58 min), 10,256 after its second (1 h 34 min), 7,505, 456, 39 and 19 after the next four, and 15 after its seventh, about 5 h 10 min in; it was still in its eighth iteration (the router's stubborn-tiles pass on the last 15 violations) when the working session ended, so it was stopped with a snapshot after every iteration kept on the machine. A stopped route is now taken up one router iteration at a time (`flow/drt_steps.tcl`): one incremental pass instead of three, tried on the platform's `gcd` design. The only whole sign-off so far is that of run P6 (SIGNOFF FAIL, flow of commit 9ff7b22, RTL of commit a1b6d16). The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
 
 The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended, so no routed database of the current flow exists yet (section Detailed routing of runs P13 and P14 below). Since run P19 the tree stage also moves leaf buffers that the tree builder left more than 20 um from their registers to them, and ends each SRAM clock chain beside its macro in an ICGx5 or a BUFx12, so that no clock pin sees more than 60 ps of slew at TT on the global routes.
 

@@ -399,6 +399,20 @@ module sdu_back (
     .event_valid({pred_valid, stage_valid}),
     .event_slot({pred_slot, slot_of[6], slot_of[5], slot_of[4], slot_of[3], slot_of[2], slot_of[1], slot_of[0]})
   );
+
+  // The SATD's block issue, which runs from its own registers, its stages and its output,
+  // against the lanes' copy of the mask, so that no block of a cancelled candidate is left
+  // when the slot is taken again.
+  bind sdu_satd sdu_cancel_check #(.SLOTS(SLOTS), .SLOT_BITS(SLOT_BITS), .EVENTS(11), .WHAT("SATD stage")) u_satd_check (
+    .clk(clk),
+    .rst(rst),
+    .cancel(~live),
+    .held('0),
+    .event_valid({satd_valid, total_valid, magnitude_valid, sum_valid, half_valid, column_valid,
+                  difference_valid, residual_valid, fetch_valid, read_valid, issue_left != 2'd0}),
+    .event_slot({satd_slot, total_slot, magnitude_slot, sum_slot, half_slot, column_slot,
+                 difference_slot, residual_slot, fetch_slot, read_slot, issue_slot})
+  );
 `endif
 
 endmodule

@@ -102,15 +102,31 @@ module sdu_satd #(
     end
   end
 
+  // The issue runs from its own registers for three cycles after a strip's last row, so
+  // it ends as soon as its slot is cancelled, and a cancelled slot's strip starts none.
+  // Nothing of a cancelled candidate is then left in the issue when its slot is taken
+  // again, which clears the slot's cancel bit.
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_left <= 2'd0;
-    end else if (strip_done) begin
+    end else if (strip_done && live[pred_slot]) begin
       issue_left <= 2'd3;
-    end else if (issue_left != 2'd0) begin
+    end else if (issue_left != 2'd0 && live[issue_slot]) begin
       issue_left <= issue_left - 2'd1;
+    end else begin
+      issue_left <= 2'd0;
     end
   end
+
+`ifndef SYNTHESIS
+  // A strip takes four rows, so its last row meets no strip still being issued.
+  always @(posedge clk) begin
+    if (!rst && strip_done) begin
+      assert (issue_left == 2'd0)
+        else $error("strip of slot %0d ends while %0d blocks of slot %0d are still to issue", pred_slot, issue_left, issue_slot);
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (next_valid) begin

@@ -149,6 +149,10 @@ patch = "tests/faults/cancel_late_lane_copy.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/cancel_satd_issue.patch"
+fails = "bench"
+
+[[fault]]
 name = "edited_case"
 build = "sed -i '1s/^./f/' tests/cases/cancel/dec.hex"
 command = "make model-check"

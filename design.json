@@ -42,7 +42,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=cancel",
+    "plusargs": ["+test=workload", "+test=latency", "+test=cancel", "+test=slot_reuse",
                  "+test=design_review +cases=dr1_quadrants,dr2_neighbors,dr3_intra_col,dr5_cancel_owed",
                  "+test=reset_core", "+test=reset_ring", "+test=random1 +seed=1", "+test=random2 +seed=2", "+test=windows",
                  "+test=distances +cases=distances_0_15,distances_16_31,distances_32_47,distances_48_63,distances_64_79,distances_80_95,distances_96_111,distances_112_127,distances_128_143,distances_144_159,distances_160_175,distances_176_191,distances_192_207,distances_208_223,distances_224_239,distances_240_255"]

@@ -487,6 +487,38 @@ def cancel():
     return case, results, decisions
 
 
+def slot_reuse():
+    b = Builder(128, 64, 1313)
+    pictures = [dict(tag=0xD0, bframe=0, lam=2000, dist=(1, 2, 3, 4), col=(2, 1, 4, 3)),
+                dict(tag=0xD1, bframe=1, lam=2000, dist=(2, 1, 3, 2), col=(1, 2, 3, 4))]
+    for p in pictures:
+        b.picture(**p)
+        bframe = b.s.bframe
+
+        def motion():
+            m = random_motion(b.rng, bframe, intra=0.0)
+            return Motion(m.mv0, m.mv1, m.dir, 0, 0) if bframe else m
+
+        # Each CTU writes back only its close, so that no neighbor read waits for a decision
+        # and the candidates of the next CU enter while earlier decisions are held.
+        for cx in (0, 64):
+            for n in range(16):
+                x, y = cx + 16 * (n & 3), 16 * (n >> 2)
+                b.col(x >> 4, y >> 4, motion())
+                b.cu(x, y, 16)
+            b.write(cx, 0, 64, 64, motion(), close=1)
+
+    case, results, decisions = build(b, lambda r: 0)
+    for r in results:
+        require(r.winner == 0, 'cu %d: candidate %d wins' % (r.k, r.winner))
+        for c in r.candidates[1:]:
+            require(min(r.settings.lam * c.bits, COST_MAX) >= r.cost,
+                    'cu %d: candidate %d starts below the best' % (r.k, c.index))
+        require(r.cancels[1:] == [(0, 0)] * 4, 'cu %d: cancels %s' % (r.k, r.cancels))
+    require({r.settings.bframe for r in results} == {0, 1}, 'slot reuse case needs F and B')
+    return case, results, decisions
+
+
 def dr1_quadrants():
     b = Builder(128, 128, 404)
     pictures = [dict(tag=0x50, bframe=0, lam=20, dist=(2, 1, 3, 4), col=(4, 2, 1, 3)),
@@ -1037,6 +1069,7 @@ CASE_BUILDERS = {
     'workload': workload,
     'latency': latency,
     'cancel': cancel,
+    'slot_reuse': slot_reuse,
     'dr1_quadrants': dr1_quadrants,
     'dr2_neighbors': dr2_neighbors,
     'dr3_intra_col': dr3_intra_col,

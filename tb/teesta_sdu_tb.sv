@@ -157,6 +157,9 @@ module teesta_sdu_tb;
   int          gap_pct = 0;              // chance of idle cycles after a stream word
   int          max_gap = 1;
   int          sink_stall_pct = 0;
+  int          sink_hold = 0;            // cycles each decision header waits before the sink may take it
+  int          sink_wait = 0;
+  int          sink_wait_for = 0;
   int          req_stall_pct = 0;
   int          rsp_gap_pct = 0;
   int          stall_every [2] = '{0, 0};
@@ -166,6 +169,7 @@ module teesta_sdu_tb;
     gap_pct = 0;
     max_gap = 1;
     sink_stall_pct = 0;
+    sink_hold = 0;
     req_stall_pct = 0;
     rsp_gap_pct = 0;
     stall_every = '{0, 0};
@@ -181,6 +185,15 @@ module teesta_sdu_tb;
         rsp_gap_pct = 5;
         stall_every = '{6, 4};
         stall_cycles = '{40, 200};
+      end
+      // Each decision header waits 110 to 137 cycles, so that a decided CU keeps its best
+      // candidate's slot while the next CU's candidates enter and every slot is taken.
+      "slot_reuse": begin
+        gap_pct = 10;
+        max_gap = 3;
+        sink_stall_pct = 20;
+        sink_hold = 110;
+        req_stall_pct = 30;
       end
       "random1", "random2": begin
         gap_pct = 30;
@@ -203,6 +216,7 @@ module teesta_sdu_tb;
     // overrides for exploring one run by hand
     void'($value$plusargs("gap_pct=%d", gap_pct));
     void'($value$plusargs("sink_stall_pct=%d", sink_stall_pct));
+    void'($value$plusargs("sink_hold=%d", sink_hold));
     void'($value$plusargs("req_stall_pct=%d", req_stall_pct));
     void'($value$plusargs("rsp_gap_pct=%d", rsp_gap_pct));
   endtask
@@ -837,6 +851,17 @@ module teesta_sdu_tb;
 
       // decision sink
       dec_ready = sink_stall_pct == 0 || int'(next_random(rand_sink) % 100) >= sink_stall_pct;
+      if (sink_hold > 0 && cu_done < n_desc && dec_valid && dec_recv == dec_pos[cu_done]) begin
+        if (sink_wait == 0) begin
+          sink_wait_for = sink_hold + int'(next_random(rand_sink) % (sink_hold / 4 + 1));
+        end
+        if (sink_wait < sink_wait_for) begin
+          dec_ready = 0;
+        end
+        sink_wait = sink_wait + 1;
+      end else begin
+        sink_wait = 0;
+      end
     end
   end
 

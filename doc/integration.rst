@@ -44,7 +44,7 @@ The first cycles of a reset and after it, read from the RTL (``sdu_reset_sync`` 
 
 - Each reset pin goes through a two-flop synchronizer in its own domain, and both of its edges take that path, since the scan flops have no asynchronous reset. The unit's registers take their reset values at the third rising edge of the domain's clock after the pin falls (the fourth, if the first stage resolves late), and its outputs hold no unknown from then on. The reset simulation sees every valid and ready output known from the fourth ``clk`` cycle of the reset.
 - After the pin rises, the synchronized reset ends after the second rising edge. Every ready output (``desc_ready``, ``src_ready``, ``mvf_ready``, ``nwb_ready``, ``ref_rsp0_ready``, ``ref_rsp1_ready``) is a register that is low in reset and can first be high after the third rising edge after ``rst_n`` rises (the fourth, if the first stage resolves late). A partner may therefore drive its valid from the first cycle after reset; nothing transfers before the unit's ready rises.
-- ``dec_valid`` and ``ref_req_valid`` stay low until a descriptor has been accepted. Its first reference request leaves within 14 cycles of the acceptance when the unit holds the picture's settings and nothing contends (teesta-sdu plan, Temporal latency).
+- ``dec_valid`` and ``ref_req_valid`` stay low until a descriptor has been accepted. Its first reference request leaves within 14 cycles of the acceptance, or of the second beat of the write-back that reaches its fence if that comes later, when the unit holds the picture's settings and nothing contends (teesta-sdu interface note, Cost and decision).
 - ``ring_rst_n`` acts alike on ``ring_clk``: the ring node takes its reset at the third ``ring_clk`` edge after the pin falls and leaves it after the third edge after the pin rises, which the four-cycle rule for ``ring_in_valid`` below covers.
 
 Reference cache
@@ -57,14 +57,14 @@ The cache answers requests on ``ref_req`` with 23-beat patches on ``ref_rsp0`` a
 - answer on the channel that the request names, in request order on that channel, with rows 0 to 22 in order,
 - send every beat of every request, including requests of a candidate that the unit has cancelled, since the unit accepts and drops those beats itself.
 
-The cache may hold ``ref_req_ready`` low at any time. Apart from the one-cycle drops of a registered ready, the unit holds a response channel's ready low only before a patch's first beat, until one of that hypothesis' two buffers is free, and while the channel has no request outstanding (from the second cycle after its last beat until its next request is presented). A buffer is freed when the lanes have read its patch, which needs the partner patch of a dual tile on the other channel. The two channels may therefore run independently, or in strict request order across both, but the cache must never hold back a beat behind a beat of a later request on the other channel, or the unit can wait for good. A request that the unit has presented is never withdrawn.
+The cache may hold ``ref_req_ready`` low at any time. Apart from the one-cycle drops of a registered ready, the unit holds a response channel's ready low only while the channel waits for a patch buffer or has no request outstanding (from the second cycle after its last beat until its next request is presented). When neither patch buffer of the channel's hypothesis is free, the unit may take the first two beats of the next patch and then hold the channel's ready low until a buffer is free. A buffer is freed when the lanes have read its patch, which needs the partner patch of a dual tile on the other channel. The two channels may therefore run independently, or in strict request order across both, but the cache must never hold back a beat behind a beat of a later request on the other channel, or the unit can wait for good. A request that the unit has presented is never withdrawn.
 
 The unit's throughput figure is measured with the bench's cache model, which returns the first beat 18 cycles after the request and the rest back to back. A slower cache, or stalls in mid-patch, lower the throughput, and the plan keeps 5% of the 4K60 budget for them.
 
 Other partners
 --------------
 
-- Descriptor source. A descriptor's fence must count only write-backs that the encoder will send without waiting for the decision of that CU or of any later CU. Descriptors are accepted ahead of their fences, but the neighbor reads wait for them.
+- Descriptor source. A descriptor's fence must count only write-backs that the encoder will send without waiting for the decision of that CU or of any later CU. Descriptors are accepted ahead of their fences, but the neighbor reads wait for them. The encoder keeps the count within 127 of the fence of every CU not yet decided. It sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
 - Write-back source. The write-back with ``ctu_close`` is sent only after the decisions of every CU of its CTU have been received, and a CTU's write-backs are sent in order.
 - Decision sink. Decisions leave in descriptor order. Holding ``dec_ready`` low stalls the unit.
 - Source and motion streams. The unit holds two CTUs of source and two windows of motion, and keeps a stream's ready low until one of its buffers is released.
@@ -80,6 +80,7 @@ The ring master must follow these rules:
 - Write a picture's settings set fields first (addresses +1 to +7) and its control register (+0) last, since the control write is what makes the set valid.
 - Write into the node set that does not hold the picture the unit is using. Overwrite a set only after register 32 shows that the unit has applied the tag of a later picture, because a core reset alone makes the unit pull the current picture's set again.
 - After a ring reset, write both sets again. The node's sets are invalid until then, while the unit goes on with the sets it holds.
+- Ignore reads of register 32 in the four ring cycles after a core reset starts.
 
 A picture's settings may arrive after its first descriptor. That descriptor then waits in the unit's input register with ``desc_ready`` low, and the unit repeats its pull until the set with the wanted tag is valid. A late set therefore stalls the encoder but loses nothing.
 
@@ -112,7 +113,7 @@ Pin edges and layers are those of the plan (Floorplan, Pins). The notch's two in
 - ``ref_rsp0_*`` on the vertical inner edge, on M4 and M6,
 - ``ref_rsp1_*`` and ``ref_req_*`` on the horizontal inner edge, on M5 and M7.
 
-Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The last measurement of the macro's own share is that of run P6, with the workload's activity and 3 mW per active SRAM: 3.15% on VDD in one strip of two rows between the west column-window macros and at most 2.40% elsewhere, so the block used more than the whole 2.5% there. The flow has cut those rows since run P9, and the drop of the current flow's routed design has not yet been measured; until it is, the SoC should plan for the block's drop at 2.5% per rail and keep its own drop to the pins out of that figure.
+Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The whole sign-off of run P24 measured the macro's own static drop on the routed design of the current flow, with the workload's activity, at 0.63% (4.4 mV) on VDD and 2.34% (16.4 mV) on VSS.
 
 Hand-off views
 --------------

@@ -94,7 +94,7 @@ bits    name      meaning
 63:62   zero
 ======= ========= ============================================================
 
-In a B picture hypothesis 0 is the forward reference list and hypothesis 1 the backward list. In an F picture both hypotheses refer to the forward list, each with its own index.
+In a B picture hypothesis 0 is the forward reference list and hypothesis 1 the backward list, and ``ref0`` and ``ref1`` are 0, since each list has one reference. In an F picture both hypotheses refer to the forward list, each with its own index.
 
 CU descriptor
 -------------
@@ -114,13 +114,13 @@ bits    name         meaning
 63:53   zero
 ======= ============ ===========================================================
 
-Descriptors arrive in coding order. CTUs are in raster order within a picture, and the CUs of one CTU share its CTU coordinates (x/64, y/64). ``ctu_first`` is set on the first CU of every CTU, ``win_first`` on the first CU of every collocated window (every 16th CTU of a picture in raster order, counting from CTU 0, and the first CTU of every picture).
+Descriptors arrive in coding order. CTUs are in raster order within a picture, and the CUs of one CTU share its CTU coordinates (x/64, y/64). Every CTU of a picture has at least one CU. A CU may extend past the picture's right or bottom edge, and is then costed over its whole area. ``ctu_first`` is set on the first CU of every CTU, ``win_first`` on the first CU of every collocated window (every 16th CTU of a picture in raster order, counting from CTU 0, and the first CTU of every picture).
 
 The fence of every CU of a CTU counts the ``ctu_close`` write-back of the previous CTU, so that no CU reads the previous CTU's motion registers as its own.
 
 A descriptor waits in the unit's input register, with ``desc_ready`` low, until the core holds the settings of its ``pic_tag`` (see Settings pull), the source of its CTU has been received in full, and the collocated window that it names has been received in full.
 
-Fence. The unit counts applied write-backs modulo 256 from reset. Neighbor reads for a CU wait until that count has reached ``fence``, that is, until (count − fence) mod 256 is below 128. The descriptor is accepted without waiting for the fence, and so are later descriptors.
+Fence. The unit counts applied write-backs modulo 256 from reset. Neighbor reads for a CU wait until that count has reached ``fence``, that is, until (count − fence) mod 256 is below 128. The descriptor is accepted without waiting for the fence, and so are later descriptors. The encoder keeps the count within 127 of the fence of every CU not yet decided. It sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
 
 Source stream
 -------------
@@ -150,7 +150,7 @@ bits    name         header meaning
 63:25   zero
 ======= ============ ============================================================
 
-The rectangle lies inside one CTU, and that is the current CTU, the one of the most recent ``ctu_first`` descriptor or the one before it. Every 8x8 position of the rectangle takes the motion entry. A position takes the latest write-back to it, so the encoder may write tentative motion for a CU size under evaluation and overwrite it with the final motion.
+The rectangle lies inside one CTU, the CTU of the most recent ``ctu_first`` descriptor presented on ``desc``, or the one before it. A CTU's write-backs all follow the ``ctu_close`` write-back of the CTU before it. Every 8x8 position of the rectangle takes the motion entry. A position takes the latest write-back to it, so the encoder may write tentative motion for a CU size under evaluation and overwrite it with the final motion.
 
 For a prediction unit narrower or shorter than 8 pixels, the encoder writes each 8x8 position with the motion of the unit that covers the position's top-left pixel.
 
@@ -198,7 +198,7 @@ Reference responses
 
 The cache answers each request with 23 beats on the channel it names, rows 0 to 22 of the patch, in request order on that channel. A beat carries pixel i of the row in bits 8i+7 to 8i for i = 0 to 22, the request's tag in bits 191:184, and zero above.
 
-The unit keeps a queue of outstanding requests for each channel. A beat whose tag is not that of the oldest request in the queue is dropped, the request is not advanced, and the error flag of the next decision is set. A request, once presented on ``ref_req``, is never withdrawn, and every beat of every request is accepted, even for a candidate that has been cancelled. The unit may hold ``ref_rsp0_ready`` or ``ref_rsp1_ready`` low before a patch's first beat until a patch buffer of that hypothesis is free. A response ready is also low while its channel has no request outstanding, from the second cycle after the last beat of the channel's last request until the next request for that channel is presented on ``ref_req``.
+The unit keeps a queue of outstanding requests for each channel. A beat whose tag is not that of the oldest request in the queue is dropped, the request is not advanced, and the error flag is set in the first decision header presented four or more cycles after the wrong beat's transfer, or in a later one when the beat arrived behind a patch's first beat that waits for a buffer. A request, once presented on ``ref_req``, is never withdrawn, and every beat of every request is accepted, even for a candidate that has been cancelled. When neither patch buffer of a channel's hypothesis is free, the unit may take the first two beats of the next patch and then hold the channel's ready low until a buffer is free. A response ready is also low while its channel has no request outstanding, from the second cycle after the last beat of the channel's last request until the next request for that channel is presented on ``ref_req``.
 
 The two response channels are independent: a beat waiting for ready on one channel must never hold back the beats of the other, because a two-hypothesis tile needs both patches before either buffer is freed. The latency of the cache is its own. The testbench's cache model returns the first beat 18 cycles after the request's transfer, and the rest back to back, unless told to stall.
 
@@ -217,7 +217,7 @@ bits    name         header meaning
 33:32   ref0         reference index of hypothesis 0
 35:34   ref1         reference index of hypothesis 1, zero for one hypothesis
 38:36   beats        vector beats that follow, 1 or 4
-39      tag_error    a response beat was dropped since the previous decision
+39      tag_error    a response beat was dropped (see Reference responses)
 40      saturated    the cost is 2^20 − 1
 48:41   pic_tag      the descriptor's ``pic_tag``
 63:49   zero
@@ -282,14 +282,14 @@ address     name       bits    meaning
                        8       the core holds a set (read only)
 =========== ========== ======= ==================================================
 
-Register 32 follows the core: its tag is taken from the core whenever no pull is in progress, and bit 8 through a synchronizer. After a ring reset alone it reads the core's applied tag again from the fourth ``ring_clk`` edge after the node leaves reset; after a core reset alone it reads 0 with bit 8 clear until the core's first pull ends.
+Register 32 follows the core: its tag is taken from the core whenever no pull is in progress, and bit 8 through a synchronizer. After a ring reset alone it reads the core's applied tag again from the fourth ``ring_clk`` edge after the node leaves reset. After a core reset alone it reads 0 with bit 8 clear until the core's first pull ends. A read within four ``ring_clk`` cycles after ``rst_n`` falls may return any value.
 
 A write to any register of a set clears that set's valid bit, and a write to its control register sets it. Firmware writes the fields of a set and its control register last, into the set that does not hold the picture that the core is using. Distances are 1 to 255; a distance of 0 is read as 1.
 
 Settings pull
 -------------
 
-The core holds two sets of its own. Every CU in flight keeps the index of the core set that it started with, so a settings change at a picture boundary never reaches a CU of the old picture. When the descriptor in the input register carries a ``pic_tag`` that neither core set holds, the core pulls it into a set that no CU in flight uses: it sends the wanted tag to the ring domain with a request, the node answers with the valid set of that tag, if there is one, and a match bit, and the core takes the set as held data. Without a match the core repeats the pull until one comes. ``desc_ready`` stays low while the input register is full, so the descriptor waits at the port.
+The core holds two sets of its own. Every CU in flight keeps the index of the core set that it started with, so a settings change at a picture boundary never reaches a CU of the old picture. When the descriptor in the input register carries a ``pic_tag`` that neither core set holds, the core pulls it into a set that no CU in flight uses: it sends the wanted tag to the ring domain with a request, the node answers with the valid set of that tag, if there is one, and a match bit, and the core takes the set as held data. Without a match the core repeats the pull until one comes. ``desc_ready`` stays low while the input register is full, so the descriptor waits at the port. A picture's ``pic_tag`` differs from those of the two pictures before it, since the core uses a set that it holds without pulling it again.
 
 The pull is a four-phase request and acknowledge across two-flop synchronizers, with the wanted tag and the answered set held stable while they are read. After a core reset alone the core holds no set and pulls for the first descriptor. After a ring reset alone the core keeps its sets.
 
@@ -365,7 +365,7 @@ The SATD of a 4x4 block is half the sum of the absolute values of the Hadamard t
 
 For candidate k the accumulator starts at min(lambda · bits(k), 2^20 − 1). Each 4x4 block adds its SATD, with the sum saturated at 2^20 − 1. After each addition, when a best cost is held and the sum is at or above it, the candidate is cancelled. A candidate that finishes every block without being cancelled becomes the best if no best is held or its sum is below the best. Candidate 0 therefore always becomes the best, and ties go to the lower index. The decision gives the best candidate at the end of the CU.
 
-Temporal latency. With no other CU in flight, the settings held, the cache ready and its request queue empty, the first request of candidate 0 is transferred at most 14 cycles after the descriptor, counted from the descriptor's transfer edge to the request's transfer edge. This holds on the collocated path and on the predictor path with one write-back pending (its second beat transferred in the descriptor's cycle).
+Temporal latency. With no other CU in flight, the settings held, the cache ready and its request queue empty, the first request of candidate 0 is transferred at most 14 cycles after the descriptor, counted from the descriptor's transfer edge to the request's transfer edge. This holds on the collocated path and on the predictor path with one write-back pending (its second beat transferred in the descriptor's cycle). The collocated path does not wait for the fence. On the predictor path the bound counts from the later of the descriptor's transfer and the second beat of the write-back that reaches the fence.
 
 Early termination. A cancel takes effect at the patch-buffer read enables, the request issue and the lane valid bits in the cycle after the comparison that raised it: from the second rising edge of ``clk`` after the SATD block that caused it was added, no patch-buffer read is issued for the cancelled candidate. Its outstanding responses are still received and discarded. With ``et_off`` set, no candidate of the CU is cancelled, and the decision is the same.
 

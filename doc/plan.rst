@@ -48,7 +48,7 @@ Neighbor reads wait for the descriptor's fence, but the descriptor itself does n
 Prediction and cost
 ~~~~~~~~~~~~~~~~~~~
 
-The sequencer issues one 64-bit request per tile and hypothesis and runs ahead of the lanes, with at least three requests outstanding on each channel, so that the cache latency is hidden behind the tiles in progress. Each channel keeps a queue of outstanding requests (tag, slot, tile, discard bit). A patch buffer is assigned when a patch's first beat arrives, not when the request is issued. If neither buffer of that hypothesis is free, the channel's ready stays low until one is. A buffer is freed when its patch has been read by the lanes or discarded. A patch already marked for discard at its first beat need not take a buffer, since all its beats are accepted and dropped.
+The sequencer issues one 64-bit request per tile and hypothesis and runs ahead of the lanes, with at least three requests outstanding on each channel, so that the cache latency is hidden behind the tiles in progress. Each channel keeps a queue of outstanding requests (tag, slot, tile, discard bit). A patch buffer is assigned when a patch's first beat arrives, not when the request is issued. If neither buffer of that hypothesis is free, the channel's two response registers take the patch's first two beats, and its ready then stays low until a buffer is free. A buffer is freed when its patch has been read by the lanes or discarded. A patch already marked for discard at its first beat need not take a buffer, since all its beats are accepted and dropped.
 
 A dual-hypothesis candidate gives ``LANES/2`` lanes to each hypothesis and averages the two samples. A single-hypothesis candidate gives all lanes to hypothesis 0, and both lane groups take the same buffer read. The first-stage filters cover the 23 rows of a tile, and the next tile's first rows overlap the current tile's last ones, so a dual tile takes max(23, 512/``LANES``) cycles and a single tile max(23, 256/``LANES``).
 
@@ -127,7 +127,7 @@ The node holds two settings sets, written by firmware over the ring. The core (`
 
 When the descriptor in the input register carries a picture tag that neither core set holds, the front end asks for it in a set that no CU in flight uses. ``sdu_settings`` clears that set and pulls: it raises ``pull_req`` with the wanted tag held on ``pull_tag``, the node answers on ``pull_ack`` with ``pull_match`` and the set's fields held on ``pull_bus``, and the core captures the bus once the synchronized ack is seen. Without a match the core drops the request and pulls again, until firmware has written the set. The handshake is four-phase across two-flop synchronizers.
 
-The node keeps the tag that the core last applied (register 32) in its own domain, taken from its answer when a pull with a match ends. Only the core's holds-a-set bit (``applied_valid``) crosses, as a level through a synchronizer.
+The core changes its applied tag (register 32) on the edge that drops ``pull_req`` after a matching answer, and clears it in a core reset. The node samples that 8-bit tag on every ``ring_clk`` edge while its synchronized request is low, and only the core's holds-a-set bit (``applied_valid``) goes through a synchronizer, as a level.
 
 Modes
 ~~~~~
@@ -192,9 +192,9 @@ ports                                      edge                           pins  
 ========================================== ============================== ======= ========
 ``ref_rsp0_*``                             notch, vertical inner edge     258     M4, M6
 ``ref_rsp1_*``, ``ref_req_*``              notch, horizontal inner edge   324     M5, M7
-``src_*``, ``mvf_*``                       west, south 66 um              196     M4, M6
-``desc_*``, ``dec_*``, ``nwb_*``           south                          198     M5, M7
-``ring_*``, ``scan_*``, clocks, resets     south                          87      M5, M7
+``src_*``, ``mvf_*``                       west, south 66 um              196     M4
+``desc_*``, ``dec_*``, ``nwb_*``           south                          198     M5
+``ring_*``, ``scan_*``, clocks, resets     south                          87      M5
 ``VDD``, ``VSS``                           top                            straps  M9
 ========================================== ============================== ======= ========
 

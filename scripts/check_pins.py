@@ -6,7 +6,7 @@ from layout import fail, finish, load, microns, outline, polygon_points
 
 WEST_PIN_SPAN = 66.0           # src and mvf stay on the south part of the west edge
 
-# port prefix: edge and layers, from the interface's port table
+# port prefix: edge and layers, from the plan, section Pins
 EDGES = [
     ("ref_rsp0_", "notch vertical", {"M4", "M6"}),
     ("ref_rsp1_", "notch horizontal", {"M5", "M7"}),

@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
 
-.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff check-floorplan check-flow check-flow-design timing-place timing-grt ci-flow early clean-flow views FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff signoff-record check-floorplan check-flow check-flow-design timing-place timing-grt ci-flow early clean-flow views FORCE
 all: final check-final views
 
 # STAGE STAMPS
@@ -58,7 +58,8 @@ CTS_SETTINGS = CORNERS LAYER_PARASITICS_FILE CELL_PAD_IN_SITES_DETAIL_PLACEMENT 
 	CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN DONT_USE_CELLS
 GRT_SETTINGS = CORNERS LAYER_PARASITICS_FILE CELL_PAD_IN_SITES_DETAIL_PLACEMENT FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-	GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GRT_HOLD_MARGIN DONT_USE_CELLS
+	GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN \
+	DONT_USE_CELLS
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 ECO_SETTINGS = CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DONT_USE_CELLS
 FINAL_SETTINGS = LAYER_PARASITICS_FILE GDS_ALLOW_EMPTY GDS_FILES FILL_CELLS
@@ -335,13 +336,16 @@ reset-sim:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/reset_sim.py $(RESULTS)/6_final.v --work $(WORK)/gate/reset
 
 # The whole sign-off run on the routed design. Its fault checks read the
-# views, so the views come first, built three at a time. From an empty
-# build folder this is the release run, so it writes its figures to
-# runs/signoff.csv (--record), to be committed with its record; a later
-# `signoff run --release` on the same build then holds them to that file.
+# views, so the views come first, built three at a time. Its record check
+# holds the run's figures to runs/signoff.csv. New figures are written only
+# by signoff-record, a whole run of its own, and committed with its record.
 signoff: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -j3 views
-	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --out $(WORK)/signoff --record
+	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --out $(WORK)/signoff
+
+signoff-record: $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -j3 views
+	$(SIGNOFF) run signoff/teesta_sdu.toml -j $(NUM_CORES) --out $(WORK)/signoff_record --record
 
 # TIMING RECORD OF THE COST LOOP AND THE CANCEL FANOUT
 # Setup at slow and hold at fast, in func, one corner a run, on the

@@ -370,6 +370,24 @@ loop-timing:
 	done
 	$(PYTHON_EXE) scripts/loop_timing.py $(LOOP_OUT) | tee $(LOOP_OUT)/summary.txt
 
+# PATHS FROM THE SCAN ENABLE
+# Shift mode, one corner a run, on the sign-off's extraction of the final
+# database (SCAN_SPEF_slow, SCAN_SPEF_fast; left empty, placement estimates
+# stand in and the report says so), for the integration notes.
+SCAN_DB ?= $(RESULTS)/6_final.odb
+SCAN_SPEF_slow ?=
+SCAN_SPEF_fast ?=
+.PHONY: timing-scan-enable
+timing-scan-enable:
+	@mkdir -p $(REPORTS)/scan_enable
+	@for corner in slow fast; do \
+	  SDU_SCAN_DB=$(SCAN_DB) SDU_SCAN_SDC=$(CURDIR)/constraints/shift.sdc SDU_FLOW_DIR=$(CURDIR)/flow \
+	  SDU_SCAN_SPEF=$$( [ $$corner = slow ] && echo '$(SCAN_SPEF_slow)' || echo '$(SCAN_SPEF_fast)' ) \
+	  SDU_SCAN_OUT=$(REPORTS)/scan_enable \
+	  $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scan_enable_timing.tcl RUN_LOG_NAME_STEM=8_scan_enable_$$corner run || exit 1; \
+	done
+	@grep -h 'scan_enable_timing:' $(LOGS)/8_scan_enable_*.log
+
 # Unconstrained endpoints, names that match nothing, illegal macros and
 # unconnected supplies, on the placed database. The grid of each supply is
 # checked in a run of its own beside the rest, since each takes over a

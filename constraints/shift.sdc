@@ -18,8 +18,10 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # SCAN MODE
-# Every scan flop takes SI and every clock gate is open while scan_en is high.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths from the port to every SE
+# pin and every clock gate's test enable are timed at both corners with the
+# scan ports' input budget below. The functional D paths are then timed at
+# the shift clock too.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

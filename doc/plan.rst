@@ -136,7 +136,7 @@ Modes
 mode         setting
 ============ ======================================================================================
 ``func``     ``clk`` at 841.7 ps, ``ring_clk`` at 10 ns, ``scan_en`` = 0
-``shift``    both clocks at 10 ns, ``scan_en`` = 1, every clock gate open through its test enable
+``shift``    both clocks at 10 ns, ``scan_en`` timed from its port to every SE pin and test enable
 ============ ======================================================================================
 
 There are eight scan chains. Chains 0 to 6 hold core-domain registers and chain 7 the ring-domain registers. No chain ends on a synchronizer's first stage. Scan flops are swapped in and the chains stitched after the floorplan, and the RTL drives ``scan_out`` low.

@@ -1,3 +1,22 @@
+# SCAN ENABLE HOLD
+# Shift mode times scan_en from its port with no least input delay, while
+# the flow's constraints leave its paths out, so the SE pins and clock-gate
+# test enables nearest the port on the earliest clock branches would miss
+# hold. Their hold is repaired on the global routes before any wire is
+# drawn, to the 10 ps margin of the global-route repair. Functional mode's
+# hold on those paths equals shift mode's, with the same tree, input delay
+# and uncertainty.
+unset_path_exceptions -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_enable_hold.rpt
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+
 # ROUTER REPORTS
 # The router writes its violations only every fifth iteration from the
 # fifth on. Its report debug level writes them after every iteration, the

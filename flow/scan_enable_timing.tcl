@@ -46,6 +46,9 @@ foreach {delay check} {max setup min hold} {
   set pin [get_full_name [get_property $end endpoint]]
   puts [format "scan_enable_timing: %s %s: slack %.1f ps, arrival %.1f ps at %s" \
     $scan_corner $check $slack $arrival $pin]
+  set missing [llength [find_timing_paths -from $port -path_delay $delay -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  puts "scan_enable_timing: $scan_corner $check: $missing endpoints below zero"
   report_checks -from $port -path_delay $delay -fields {slew cap fanout} -digits 1 \
     > $out/scan_enable_${check}_$scan_corner.rpt
 }

@@ -69,18 +69,23 @@ set core_synchronizers [get_cells {u_settings/u_ack_sync/first_stage*}]
 set ring_held [get_cells {u_ring_node/request_tag_q* u_ring_node/applied_tag_q*}]
 set core_held [get_cells {u_settings/answer_q* u_settings/answer_match_q*}]
 
+# The bounds into the ring domain start at the core's registers. scan_en's
+# input delay counts from clk, and its paths to the SE pins of these
+# registers are timed as shift paths like every other.
+set core_registers [all_registers -clock clk]
+
 # request and applied valid into the ring domain, bounded to one core period
-set_max_delay 841.7 -ignore_clock_latency -from [get_clocks clk] -to $ring_synchronizers
+set_max_delay 841.7 -ignore_clock_latency -from $core_registers -to $ring_synchronizers
 # request and applied valid, asynchronous, so no hold check
-set_false_path -hold -from [get_clocks clk] -to $ring_synchronizers
+set_false_path -hold -from $core_registers -to $ring_synchronizers
 # acknowledge into the core domain, bounded to one core period
 set_max_delay 841.7 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_synchronizers
 # acknowledge, asynchronous, so no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to $core_synchronizers
 # wanted and applied tags, held while the request is high, sampled two ring cycles after it
-set_max_delay 841.7 -ignore_clock_latency -from [get_clocks clk] -to $ring_held
+set_max_delay 841.7 -ignore_clock_latency -from $core_registers -to $ring_held
 # wanted and applied tags, asynchronous, so no hold check
-set_false_path -hold -from [get_clocks clk] -to $ring_held
+set_false_path -hold -from $core_registers -to $ring_held
 # answer and match bit, held while the acknowledge is high, taken two core cycles after it
 set_max_delay 841.7 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_held
 # answer and match bit, asynchronous, so no hold check

@@ -63,11 +63,11 @@ The cancel register in ``sdu_cost`` is the slot's bit of the cancel mask. In the
 
 - the chip enables of the four patch buffers for reads of that slot,
 - the sequencer's request issue for that slot,
-- the valid bit of every lane and SATD stage that holds that slot.
+- the valid bit of every lane and SATD stage that holds that slot, the SATD's block issue included, so that nothing of the cancelled candidate is left when the next candidate takes the slot.
 
 Requests already presented on ``ref_req`` are never withdrawn. The cancel sets the discard bits of the slot's queue entries and removes none, so every owed beat still lands or is dropped in order. Because the gating is combinational from the mask register, the cancel register is duplicated once per lane group and kept from merging in synthesis. The cancel never drives a clock gate, because a gate's enable is due earlier than a register's D input.
 
-The testbench checks at the patch-buffer chip enables, in every run with cancels and in ``cancel`` above all, that a cancelled slot issues no read from the second rising edge of ``clk`` after the SATD block that cancelled it.
+The testbench checks at the patch-buffer chip enables, in every run with cancels and in ``cancel`` above all, that a cancelled slot issues no read from the second rising edge of ``clk`` after the SATD block that cancelled it, and that no lane or SATD stage holds the slot's work from that edge on. Its ``slot_reuse`` run has the next candidate take a cancelled candidate's slot while the SATD still issues that candidate's last strip.
 
 Memories
 --------

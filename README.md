@@ -16,11 +16,11 @@ Figures of run P23 are from its stages, the project's own checks on its final da
 
 | target | limit | measured | run / commit |
 |---|---|---|---|
-| worst CTU, 4K60 | at most 9,700 cycles (5% margin: 9,215) | 7,781 cycles | bench `+test=workload`, RTL a1b6d16 |
-| temporal latency, uncontended | at most 14 cycles | 14 cycles (predictor path, write-back pending); 13 collocated | bench `+test=latency`, RTL a1b6d16 |
-| cancel reaches the patch-buffer read enables, the request issue and the lane valids | the cycle after | holds in every bench run (assertions of `sdu_cancel_check`, bound into the sequencer and the interpolator, and the lanes' copy of the mask held to the cancel mask); each new assertion fires on its fault patch | bench, RTL a1b6d16 with review item V-1, commit 26b51b3 |
-| line and branch coverage | at least 90% each | 100% of 1,982 lines, 100% of 989 branches (4 points excluded with a reason) | `--only coverage`, RTL a1b6d16 |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `--only mutants`, RTL a1b6d16 |
+| worst CTU, 4K60 | at most 9,700 cycles (5% margin: 9,215) | 7,781 cycles | bench `+test=workload`, RTL 7da3990 |
+| temporal latency, uncontended | at most 14 cycles | 14 cycles (predictor path, write-back pending); 13 collocated | bench `+test=latency`, RTL 7da3990 |
+| cancel reaches the patch-buffer read enables, the request issue and the lane and SATD valids | the cycle after, and nothing of a cancelled candidate is left when its slot is taken again | holds in every bench run (assertions of `sdu_cancel_check`, bound into the sequencer, the interpolator and the SATD, and the lanes' copy of the mask held to the cancel mask), and the `slot_reuse` run, which reuses a cancelled candidate's slot 57 to 60 times while its last strip is issued, matches the model; each assertion fires on its fault patch | bench, RTL 7da3990, commit 0d08682 |
+| line and branch coverage | at least 90% each | 100% of 1,996 lines, 100% of 995 branches (4 points excluded with a reason) | `--only coverage`, RTL 7da3990, bench of commit 0d08682 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `--only mutants`, RTL 7da3990, bench of commit 0d08682 |
 | core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed and extracted (P24, `func`, SS): WNS −17.1 ps at 11 of 59,951 endpoints, TNS −55.0 ps: three in the neighbor store (`r1_source[0]` through placement buffers of 48 and 27 loads to `nbr_entry` 37, 42 and 43, worst −17.1 ps) and eight in the interpolator (the vertical filters' `pick_live` registers to `vertical_part_q`, mostly of lane group 1's filter 4, worst −13.3 ps); global routing had read −2.0 ps after its repair, and the flow has no repair on the routed database yet | P24 whole sign-off, commit 231553a |
 | hold | 8 ps uncertainty; repaired after the tree with a 15 ps margin and after global routing with 5 ps | routed and extracted (P24, FF): −1.75 ps at 2 endpoints in `func` and `shift`, both from input ports (`desc_data[34]` to `u_front/in_data[34]`, `nwb_data[13]` to `u_front/nwb_in_data[13]` at −0.4 ps; TNS −2.1 ps); every register-to-register and SRAM path met (P6, before the current flow: −42.1 ps at 1,046 endpoints) | P24 whole sign-off, commit 231553a |
 | slew, capacitance, fanout | slew at most 0.32 ns (SDC), Liberty's capacitance | 190 pins over the slew limit at SS (176 at TT, 192 at FF), worst 0.409 ns at SS, on 44 nets: 143 pins on three nets each driven by one placement BUFx10 with 92 to 128 loads over 92 to 132 um of routed wire; capacitance within its limits | P24 whole sign-off, commit 231553a |
@@ -51,8 +51,8 @@ Figures that rest on the fakeram views (macro timing, power) are estimates, beca
 Closed (landed and passing):
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`) and the design review table (`doc/design_review.rst`);
 - the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`);
-- the full RTL at 16 lanes with all ten macros, frozen at the RTL of commit a1b6d16 (`doc/plan.rst`, section RTL freeze), with the assertion-only change of review item V-1 since; the outline at freeze is W 421.20 um, H 210.60 um, notch 140.40 x 105.30 um, bounding box 88,704.7 um2, which the limits now hold as a goal;
-- the self-checking testbench with fourteen runs, all passing, line and branch coverage at 100%, and the mutant bars (26 of 30 and 18 of 20 in control, `signoff run --only lock,design,bench,coverage,mutants` at commit 2ee1413);
+- the full RTL at 16 lanes with all ten macros, frozen at the RTL of commit a1b6d16 (`doc/plan.rst`, section RTL freeze), with the assertion-only change of review item V-1 and the SATD's block issue, which ends at its slot's cancel, since (commit 7da3990); the outline at freeze is W 421.20 um, H 210.60 um, notch 140.40 x 105.30 um, bounding box 88,704.7 um2, which the limits now hold as a goal;
+- the self-checking testbench with fifteen runs, all passing, line and branch coverage at 100%, and the mutant bars (27 of 30 and 18 of 20 in control; `--only bench`, `--only coverage,mutants` and `--only lock,design` at commit 0d08682 and after);
 - the cancel check on the patch-buffer reads, the request issue and the lane valids, each assertion seen to fire on a fault patch;
 - constraints for `func` and `shift`, the flow from synthesis to GDS with a saved database per stage and content stamps, scan stitching by clock-gate group, clock-gate clones, the SRAM clock taps after the tree, repair on the global routes, a final stage that keeps the L-shaped die's own obstructions, `make views` for the hand-off views, and the project's own checks, each seen to fail once on a damaged copy (`[[fault]]` entries of `signoff/teesta_sdu.toml`);
 - the size check: the locked ceiling is 352,000 cells, twice the 176,000 that synthesis gives at 16 lanes, and the check passes on the synthesized netlist (166,966 cells as it counts them); the plan's cell budget is the measured size;
@@ -98,7 +98,7 @@ is the continuous-integration command (`.ci/run` calls it). It checks the genera
 
     make all
 
-runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` builds the flow to the final database if it is not built, then the views (three at a time, since the sign-off's fault checks read them), then runs the whole sign-off with `--record`, which writes the run's figures to `runs/signoff.csv`; from an empty build folder it is the release run, whose `runs/signoff.csv` is committed with its record, and a later `signoff run --release` on that build holds the figures to it (the sign-off's `record` check). `runs/signoff.csv` holds the figures of run P25's sign-off (commit c20bad4, routed database of a clean-clone route). On P16's machine the flow before the sign-off took about 3 h 15 min; on the slower machine of run P17 the stages before routing took 2 to 2.7 times as long. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing runs to the router's own end and grew to 59.5 GB of memory and swap together in its first iteration (run P14), so `make route` first runs `scripts/route_memory.sh`, which adds a swap file (as root) where memory and swap together are under 80 GB; on a 48 GB machine the router runs with no other flow beside it. The router writes its database after every iteration (`results/route_snapshots/drt_iter<N>.odb`, about 310 MB each), and `make route` run again after a stop takes the route up from the newest snapshot of the same route inputs (`flow/route_resume.tcl`, `scripts/route_snapshot.sh`). Given a wired database, the router's own schedule would run its first three iterations incrementally, each as long as a first iteration on this design (about an hour on the machine of run P20), so the stage drives the router one iteration at a time instead (its single-step mode): one incremental pass, which routes nets left without wires and finds the snapshot's violations again, then the router's schedule from the iteration after the snapshot's to no violation. On the platform's `gcd` design, taken up after its first iteration, that gave 49, 13, 6, 1, 1 and 0 violations against the unbroken route's 62, 12, 6, 1, 1 and 0 (3 min 42 s against 4 min 8 s at one thread); it has not yet taken up a route of this design. The router's widening of workers after a congested iteration is not reproduced, and no snapshot is written while a route is taken up. Pins that the router then finds without access (DRT-1231, run P20) have their nets' wires removed and the route is taken up again, up to six rounds. A change to any route input starts it from the global routes. `make views` builds the hand-off views from the final database (`doc/integration.rst`), and `make all` and `make signoff` build them too. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (the repair ECO on the routed database, `flow/eco_repair.tcl` and `flow/eco_route.tcl`: slew by `repair_design`, setup by sizing and threshold swaps, hold by delay cells at the endpoint pins, all timed on the ECO's own extraction, then routing of the changed nets; `make final FINAL_INPUT=5_5_eco` builds on it, while plain `make final` reads `5_route.odb`, since the ECO's routing did not converge in run P25), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
+runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` builds the flow to the final database if it is not built, then the views (three at a time, since the sign-off's fault checks read them), then runs the whole sign-off, whose `record` check holds the run's figures to the committed `runs/signoff.csv`. New figures are written only by `make signoff-record`, a whole sign-off of its own with `--record`, and are committed with that run's record. `runs/signoff.csv` holds the figures of run P25's sign-off (commit c20bad4, routed database of a clean-clone route). On P16's machine the flow before the sign-off took about 3 h 15 min; on the slower machine of run P17 the stages before routing took 2 to 2.7 times as long. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing runs to the router's own end and grew to 59.5 GB of memory and swap together in its first iteration (run P14), so `make route` first runs `scripts/route_memory.sh`, which adds a swap file (as root) where memory and swap together are under 80 GB; on a 48 GB machine the router runs with no other flow beside it. The router writes its database after every iteration (`results/route_snapshots/drt_iter<N>.odb`, about 310 MB each), and `make route` run again after a stop takes the route up from the newest snapshot of the same route inputs (`flow/route_resume.tcl`, `scripts/route_snapshot.sh`). Given a wired database, the router's own schedule would run its first three iterations incrementally, each as long as a first iteration on this design (about an hour on the machine of run P20), so the stage drives the router one iteration at a time instead (its single-step mode): one incremental pass, which routes nets left without wires and finds the snapshot's violations again, then the router's schedule from the iteration after the snapshot's to no violation. On the platform's `gcd` design, taken up after its first iteration, that gave 49, 13, 6, 1, 1 and 0 violations against the unbroken route's 62, 12, 6, 1, 1 and 0 (3 min 42 s against 4 min 8 s at one thread); it has not yet taken up a route of this design. The router's widening of workers after a congested iteration is not reproduced, and no snapshot is written while a route is taken up. Pins that the router then finds without access (DRT-1231, run P20) have their nets' wires removed and the route is taken up again, up to six rounds. A change to any route input starts it from the global routes. `make views` builds the hand-off views from the final database (`doc/integration.rst`), and `make all` and `make signoff` build them too. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (the repair ECO on the routed database, `flow/eco_repair.tcl` and `flow/eco_route.tcl`: slew by `repair_design`, setup by sizing and threshold swaps, hold by delay cells at the endpoint pins, all timed on the ECO's own extraction, then routing of the changed nets; `make final FINAL_INPUT=5_5_eco` builds on it, while plain `make final` reads `5_route.odb`, since the ECO's routing did not converge in run P25), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
 
 ## Layout of the repository
 

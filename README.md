@@ -4,7 +4,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 ![routed teesta-sdu](doc/figures/route.png)
 
-Final database of run P24 (`6_final.odb`; `make signoff` from a clean clone of commit 231553a, RTL of commit a1b6d16, flow of commit 60e4e30, routed by the router to its own end with no violation), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings. The notch at the north-east is left open for the reference cache.
+Final database of run P26 (`6_final.odb`; `make final` from a clean clone of commit 7da3990, brought to commit 404b3bb before global routing, RTL of commit 7da3990, routed by the router to its own end with no violation), drawn by `scripts/layout_picture.py`. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings. The notch at the north-east is left open for the reference cache.
 
 The block is **not signed off**. Run P25 (record `runs/p25_repair_eco.rst`) routed the current flow again from a clean clone of commit 5e49168, count for count and to the micron as run P24, and its whole `signoff run` on that routed database (commit c20bad4) passed every group but three open ones: setup at SS misses by 17.1 ps at 11 of 59,951 endpoints (neighbor store and the interpolator's vertical filters), hold at FF by 1.75 ps at two input ports, the 0.32 ns slew limit at 190 pins (143 of them on three nets, each driven by one placement buffer with 92 to 128 loads), and port skew by 6.7 ps at one of 1,205 port registers (48.8 ps against 42.1 ps). Each is in `signoff/pending`. DRC, LVS, the routing check, static IR drop, the RTL match, equivalence, the gate-level runs, bench, coverage, mutants, crossings, macros and power pass. The repair ECO on the routed database (`flow/eco_repair.tcl`) read the routed design exactly as sign-off did (−17.1 ps at 11 endpoints, 202 slew pins) and met setup by +15.4 ps, hold by +5.5 ps and slew with 33 resizes (28 of them threshold swaps), 23 buffers and 15 delay cells, but the router met millions of violations on the edited database, both driven one iteration at a time and on its own schedule, so the ECO is not yet in the default flow. Run P24 made the same routed design from commit 231553a with the same figures. The RTL is frozen at commit a1b6d16; since then only assertions have changed (review item V-1), and they synthesize to the same 177,413 cells.
 

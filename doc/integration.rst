@@ -13,7 +13,7 @@ clock        period     use
 ``ring_clk`` 10 ns      the register ring, asynchronous to ``clk``
 ============ ========== =================================================================
 
-Both clocks carry 25 ps of setup and 8 ps of hold uncertainty. In scan shift (``scan_en`` = 1) both run at 10 ns. All crossings between the two domains are inside the macro and need no constraint in the SoC.
+Both clocks carry 25 ps of setup and 8 ps of hold uncertainty. In scan shift both run at 10 ns. All crossings between the two domains are inside the macro and need no constraint in the SoC.
 
 The port budgets below are the external share of a ``clk`` period. An input arrives at its pin at most this long after the clock edge, and an output leaves its pin at least this long before the next edge. In scan shift every port has 2 ns.
 
@@ -102,7 +102,7 @@ Hookup and timing:
 
 - ``scan_en`` high opens every clock gate and selects the scan input of every flop. It is a plain input with no synchronizer; the tester holds it steady around each shift edge. In ``func`` it is held low.
 - Shift runs both clocks at 10 ns (``constraints/shift.sdc``), with 2 ns of input and output delay at each scan and functional port, counted from the mean register clock arrival of the port's clock. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``; the two never meet, so the clocks may stay asynchronous in shift.
-- ``scan_en`` reaches the flops through a buffer tree of about 2.2 ns of insertion (run P4), which the 10 ns shift period allows; leave at least one shift cycle between a change of ``scan_en`` and the next capture or shift edge.
+- ``scan_en`` is timed in shift mode from its pin, with the 2 ns input budget of every shift port, to all 29,420 SE pins and clock-gate test enables. On the routed design of run P26, with the sign-off's extraction, it reaches them between 64 ps (FF) and 4.93 ns (SS) after the pin, with 2.93 ns of setup slack at SS and 16.1 ps of hold slack at FF (``make timing-scan-enable``). The tester changes ``scan_en`` within 2 ns after a shift clock edge, and the change takes effect at the next edge.
 - Shift does not depend on the resets, since every flop takes its scan input while ``scan_en`` is high. The reset synchronizers' flops are on the chains too (the core's first stage opens chain 6), so the internal resets follow the shifted contents; apply a functional reset of both domains after a scan session, before functional use.
 
 Pins, layers and power

@@ -113,7 +113,7 @@ Pin edges and layers are those of the plan (Floorplan, Pins). The notch's two in
 - ``ref_rsp0_*`` on the vertical inner edge, on M4 and M6,
 - ``ref_rsp1_*`` and ``ref_req_*`` on the horizontal inner edge, on M5 and M7.
 
-Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The whole sign-off of run P24 measured the macro's own static drop on the routed design of the current flow, with the workload's activity, at 0.63% (4.4 mV) on VDD and 2.34% (16.4 mV) on VSS.
+Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The whole sign-off of run P26 measured the macro's own static drop on the routed design of the current flow, with the workload's activity, at 0.79% (5.5 mV) on VDD and 1.53% (10.7 mV) on VSS.
 
 Hand-off views
 --------------

@@ -46,3 +46,62 @@ Own checks on the final database
 --------------------------------
 
 ``make check-final NUM_CORES=2`` ran on the final database beside the views and the sign-off (04:17 to 04:29 UTC) and passed: utilization 53.23% after the floorplan and 55.47% at the end (fill and decap, 30,602 um2, apart); 187,634 cells, 155,941 LVT and 31,693 SLVT (16.9%); pin edges, macro places, routing layers and scan chains (145 clock gates, 29,275 scan flops, all on chains, no SE pin or test enable off ``scan_en``) pass; ``SCAN SHIFT PASS: 8 chains, 29275 flops, 8522 steps with resets released and asserted``; ``RESET SIM PASS: 9 control outputs known from reset cycle 4``. The layout picture (``doc/figures/route.png``) was drawn from the same database by ``scripts/layout_picture.py``.
+
+The whole sign-off
+------------------
+
+``make signoff-record NUM_CORES=14`` at commit 050794e (the clone brought there from 404b3bb, with no stage input changed, so no stage ran again) built the views and started ``signoff run signoff/teesta_sdu.toml -j 14 --record`` at about 04:27 UTC, with the pending rows of commit 4e09558, which still named run P25's misses. Its lines, in the order printed:
+
+- N/A: ``rebuilt``, ``frozen``, ``lock`` (no locked copy beside the clone's path), ``antenna``.
+- PASS: ``size`` (167,123 of the 352,000 cells planned), ``structure``, ``bench`` (15 of 15), ``design``, ``coverage``, ``grid``, ``mutants``, ``equiv``, ``gatesim`` (22 of 22), ``lvs``, ``drc`` (100,901 markers in the 16 rules that stock blocks break too, not judged; 190 of 946 windows), ``rtl`` (229 of 90,186 compare points on 20,000 random cycles), ``crossings``, ``parasitics``, ``corners``, ``power``, ``placement``, ``macros``, ``ir`` (VDD 0.79%, 5.5 mV worst; VSS 1.53%, 10.7 mV worst), ``exceptions``, ``constrained``, ``sdc``.
+- FAIL only on stale pending rows: ``electrical`` (``nothing fails under the pending row teesta_sdu:electrical:slew/*``: slew, capacitance and fanout are met in both modes at every corner) and ``slack`` (the same for ``setup/func/SS``; setup is met).
+- OPEN: ``slack``'s ``hold/func/FF`` and ``hold/shift/FF`` and ``clocks``' ``port_skew/func/SS/clk``, below.
+
+Both stale rows are removed, and the remaining rows name their items only.
+
+Setup, hold and port skew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack by mode and corner, in ps, from the sign-off's own tables (``timing/MODE/CORNER/sta.tsv``):
+
+====== ======== ======== ======== ======== ======== ========
+mode   setup SS setup TT setup FF hold SS  hold TT  hold FF
+====== ======== ======== ======== ======== ======== ========
+func   +10.3    +144.2   +206.6   +14.0    +2.6     −5.3
+shift  +660.0   +716.1   +745.7   +14.0    +2.6     −5.3
+====== ======== ======== ======== ======== ======== ========
+
+The worst setup path runs from ``pick_live[3]`` of lane group 1's vertical filter 4 to ``vertical_part_q[4][29]``. Hold misses at FF at four endpoints, in both modes::
+
+    -5.258  u_back/u_patch_seq/u_channel1/entry_tag[1][0]/D   from ref_rsp1_data[184]
+    -4.225  u_front/u_nbr_store/g_entry[14].value[0]/SI       from u_back/u_interp/g_group[0].g_lane[6].u_lane/save_q[0][10]
+    -2.099  u_back/u_patch_seq/u_channel1/entry_tag[0][0]/D   from ref_rsp1_data[184]
+    -1.725  u_front/u_nbr_store/g_entry[19].value[0]/SI       from u_back/u_interp/g_group[0].g_lane[6].u_lane/live_tap[2][12]
+
+The global routes had read every hold path at +10.3 ps or more after the repair, so the routed extraction reads these short paths 12 to 16 ps lower. ``fail port_skew/func/SS/clk: 0.044957 ns (at most 0.042085), u_back/u_decision/g_entry[2].entry_q[273]$_DFF_P_/CLK at 0.5938, mean 0.5488; 1 of 1208 port registers over``. In run P25 a neighbor-store register was the one over (48.8 ps), so the late port register changes with the tree.
+
+``scan_en`` in shift mode met setup and hold at both corners. ``make timing-scan-enable`` on the sign-off's SS and FF extraction reads::
+
+    scan_enable_timing: fast: 29420 SE and test-enable pins
+    scan_enable_timing: fast setup: slack 4849.8 ps, arrival 5405.7 ps at u_front/u_temporal/round_up[0][36]$_DFFE_PP_/SE
+    scan_enable_timing: fast hold: slack 16.1 ps, arrival 378.7 ps at u_back/u_interp/g_group[1].window[4][17]$_DFF_P_/SE
+    scan_enable_timing: slow setup: slack 2930.7 ps, arrival 7510.7 ps at u_front/u_temporal/round_up[0][36]$_DFFE_PP_/SE
+    scan_enable_timing: slow hold: slack 39.2 ps, arrival 612.3 ps at u_back/u_interp/g_group[1].window[4][17]$_DFF_P_/SE
+
+With the mean clock arrival (585.0 ps at SS, 314.7 ps early at FF) and the 2 ns input budget taken off, the tree's delay from the pin is 4.93 ns to the latest SE pin at SS and 64 ps to the earliest at FF.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================== ===================== ========================
+figure                          run P25               run P26
+=============================== ===================== ========================
+setup, SS                       −17.1 ps, 11 ends     +10.3 ps
+hold, FF                        −1.75 ps, 2 ends      −5.26 ps, 4 ends
+pins over the slew limit, SS    190                   0
+port skew, SS                   48.8 ps               45.0 ps
+static IR drop, VDD / VSS       0.63% / 2.34% (P24)   0.79% / 1.53%
+routed wire                     1,212,929 um          1,213,247 um
+=============================== ===================== ========================
+
+What went unchecked: hold on these four paths was not repaired on the routed database, since the repair ECO's routing has not converged on this design; the port register's clock was not moved.

@@ -32,7 +32,7 @@ P22   a1b6d16    route        −2.0      −4.4          +2.6       0          
 P23   a1b6d16    GDS          −2.0      −4.4          +2.6       0          0     not read     ``make signoff`` from a clean clone of commit 60e4e30 (the flow of P21 and P22) at 14 threads on a machine of P16's kind: the same figures as P21 and P22 to iteration 7 of the route, 1.7 to 1.9 times faster; the router ended on its own after iteration 8 (stubborn tiles) with 0 violations, 3 h 21 min for the stage; DRC is the router's count; record ``p23_clean_clone.rst``
 P24   a1b6d16    GDS          −17.1     −55.0         −1.75      0          0     not read     ``make signoff`` from a clean clone of commit 231553a (the flow of P21 to P23): the same figures as P23 at every stage and the same route to the micron, 0 router violations after nine iterations in 3 h 17 min, final database 4 h 8 min after the start; slack, DRC (clean) and the rest from the whole sign-off's extraction; record ``p24_clean_clone.rst``, loop timing ``p24_loop_timing.rst``
 P25   a1b6d16    GDS          −17.1     −55.0         −1.75      0          0     not read     ``make route`` from a clean clone of commit 5e49168, the same route as P24 count for count and to the micron; the repair ECO (commit 2a5cd21) met setup +15.4, hold +5.5 and slew on its own extraction, but its routing met millions of violations twice and was stopped; whole sign-off of the routed database at commit c20bad4: routing passes, port skew 48.8 ps at one register; record ``p25_repair_eco.rst``
-P26   7da3990    GDS          +10.3     0             −5.26      0          0     not read     ``make final`` from a clean clone of commit 7da3990 (SATD block issue ends at its slot's cancel), brought to 404b3bb before global routing: repair on the global routes with 15 ps setup, 10 ps hold and 25% slew margins, hold from ``scan_en`` repaired before routing; routed to 0 in nine iterations; whole sign-off (``make signoff-record``, commit 050794e): setup and slew met, hold −5.26 ps at 4 endpoints, port skew 45.0 ps at one register; record ``p26_satd_issue.rst``
+P26   7da3990    GDS          +10.3     0             −5.26      0          0     28,162 um2   ``make final`` from a clean clone of commit 7da3990 (SATD block issue ends at its slot's cancel), brought to 404b3bb before global routing: repair on the global routes with 15 ps setup, 10 ps hold and 25% slew margins, hold from ``scan_en`` repaired before routing; routed to 0 in nine iterations; whole sign-off (``make signoff-record``, commit 050794e): setup and slew met, hold −5.26 ps at 4 endpoints, port skew 45.0 ps at one register; record ``p26_satd_issue.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 
 Stage times

@@ -55,6 +55,7 @@ The whole sign-off
 - N/A: ``rebuilt``, ``frozen``, ``lock`` (no locked copy beside the clone's path), ``antenna``.
 - PASS: ``size`` (167,123 of the 352,000 cells planned), ``structure``, ``bench`` (15 of 15), ``design``, ``coverage``, ``grid``, ``mutants``, ``equiv``, ``gatesim`` (22 of 22), ``lvs``, ``drc`` (100,901 markers in the 16 rules that stock blocks break too, not judged; 190 of 946 windows), ``rtl`` (229 of 90,186 compare points on 20,000 random cycles), ``crossings``, ``parasitics``, ``corners``, ``power``, ``placement``, ``macros``, ``ir`` (VDD 0.79%, 5.5 mV worst; VSS 1.53%, 10.7 mV worst), ``exceptions``, ``constrained``, ``sdc``.
 - FAIL only on stale pending rows: ``electrical`` (``nothing fails under the pending row teesta_sdu:electrical:slew/*``: slew, capacitance and fanout are met in both modes at every corner) and ``slack`` (the same for ``setup/func/SS``; setup is met).
+- PASS as well: ``routing`` (6 of 6), ``goals`` (5 of 5), ``faults`` (16 of 16, ``cancel_satd_issue`` among them); N/A: ``levels``, ``record`` (16 figures written to ``runs/signoff.csv``, cell area 28,162 um2, power 125.3 mW). The verdict: ``SIGNOFF FAIL teesta_sdu (not signed off): 25 passed; failed: slack, electrical; open: clocks``, at 06:19 UTC.
 - OPEN: ``slack``'s ``hold/func/FF`` and ``hold/shift/FF`` and ``clocks``' ``port_skew/func/SS/clk``, below.
 
 Both stale rows are removed, and the remaining rows name their items only.

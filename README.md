@@ -42,7 +42,7 @@ Figures of run P23 are from its stages, the project's own checks on its final da
 | RTL match | the final netlist matches the RTL | passes on the routed netlist: 229 of 90,186 compare points rest on 20,000 random cycles, the rest proved; equivalence with the synthesized netlist (6 of 6) and all 22 gate-level runs pass | P26 whole sign-off, commit 050794e |
 | port skew | registers on port paths within 5% of the period (42.1 ps) of their clock's mean arrival at every corner | routed and extracted (P26, SS): 1 of 1,208 port registers over, `u_back/u_decision/g_entry[2].entry_q[273]` at 45.0 ps (P25: `u_front/u_nbr_store/g_entry[23].value[0]` at 48.8 ps) | P26 whole sign-off, commit 050794e |
 | clock-pin slew | at most 60 ps at TT (ASAP7) | passes on the routed and extracted design (sign-off's `clocks` group, every item but the port skew above) | P26 whole sign-off, commit 050794e |
-| power with the workload's activity | reported | 123.4 mW (sign-off's `power`, SRAM power from their Liberty only) | P6, whole sign-off |
+| power with the workload's activity | reported | 125.3 mW (sign-off's `power`, SRAM power from their Liberty only) | P26 whole sign-off, commit 050794e |
 
 Figures that rest on the fakeram views (macro timing, power) are estimates, because those views are abstract and typical only.
 

@@ -64,7 +64,7 @@ The unit's throughput figure is measured with the bench's cache model, which ret
 Other partners
 --------------
 
-- Descriptor source. A descriptor's fence must count only write-backs that the encoder will send without waiting for the decision of that CU or of any later CU. Descriptors are accepted ahead of their fences, but the neighbor reads wait for them. The encoder keeps the count within 127 of the fence of every CU not yet decided. It sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
+- Descriptor source. A descriptor's fence must count only write-backs that the encoder will send without waiting for the decision of that CU or of any later CU. Descriptors are accepted ahead of their fences, but the neighbor reads wait for them. It sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
 - Write-back source. The write-back with ``ctu_close`` is sent only after the decisions of every CU of its CTU have been received, and a CTU's write-backs are sent in order.
 - Decision sink. Decisions leave in descriptor order. Holding ``dec_ready`` low stalls the unit.
 - Source and motion streams. The unit holds two CTUs of source and two windows of motion, and keeps a stream's ready low until one of its buffers is released.

@@ -120,7 +120,7 @@ The fence of every CU of a CTU counts the ``ctu_close`` write-back of the previo
 
 A descriptor waits in the unit's input register, with ``desc_ready`` low, until the core holds the settings of its ``pic_tag`` (see Settings pull), the source of its CTU has been received in full, and the collocated window that it names has been received in full.
 
-Fence. The unit counts applied write-backs modulo 256 from reset. Neighbor reads for a CU wait until that count has reached ``fence``, that is, until (count − fence) mod 256 is below 128. The descriptor is accepted without waiting for the fence, and so are later descriptors. The encoder keeps the count within 127 of the fence of every CU not yet decided. It sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
+Fence. The unit counts applied write-backs modulo 256 from reset. Neighbor reads for a CU wait until that count has reached ``fence``, that is, until (count − fence) mod 256 is below 128. The descriptor is accepted without waiting for the fence, and so are later descriptors. It sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
 
 Source stream
 -------------
@@ -198,7 +198,7 @@ Reference responses
 
 The cache answers each request with 23 beats on the channel it names, rows 0 to 22 of the patch, in request order on that channel. A beat carries pixel i of the row in bits 8i+7 to 8i for i = 0 to 22, the request's tag in bits 191:184, and zero above.
 
-The unit keeps a queue of outstanding requests for each channel. A beat whose tag is not that of the oldest request in the queue is dropped, the request is not advanced, and the error flag is set in the first decision header presented four or more cycles after the wrong beat's transfer, or in a later one when the beat arrived behind a patch's first beat that waits for a buffer. A request, once presented on ``ref_req``, is never withdrawn, and every beat of every request is accepted, even for a candidate that has been cancelled. When neither patch buffer of a channel's hypothesis is free, the unit may take the first two beats of the next patch and then hold the channel's ready low until a buffer is free. A response ready is also low while its channel has no request outstanding, from the second cycle after the last beat of the channel's last request until the next request for that channel is presented on ``ref_req``.
+The unit keeps a queue of outstanding requests for each channel. A beat whose tag is not that of the oldest request in the queue is dropped, the request is not advanced, and the error flag is set in the first decision header that appears on ``dec_data`` four or more rising edges of ``clk`` after the wrong beat's transfer edge, or in a later one when the beat arrived behind a patch's first beat that waits for a buffer. A request, once presented on ``ref_req``, is never withdrawn, and every beat of every request is accepted, even for a candidate that has been cancelled. When neither patch buffer of a channel's hypothesis is free, the unit may take the first two beats of the next patch and then hold the channel's ready low until a buffer is free. A response ready is also low while its channel has no request outstanding, from the second cycle after the last beat of the channel's last request until the next request for that channel is presented on ``ref_req``.
 
 The two response channels are independent: a beat waiting for ready on one channel must never hold back the beats of the other, because a two-hypothesis tile needs both patches before either buffer is freed. The latency of the cache is its own. The testbench's cache model returns the first beat 18 cycles after the request's transfer, and the rest back to back, unless told to stall.
 

@@ -1,10 +1,10 @@
 BUILD ?= build
 NUM_CORES ?= 4
 TOP ?= teesta_sdu
-# The final stage reads the routed database. FINAL_INPUT=5_5_eco builds on
-# the repair ECO instead, whose detailed routing does not yet converge on
-# this design (run P25).
-FINAL_INPUT ?= 5_route
+# The final stage reads the hold ECO's database (5_5_hold), which is the
+# routed database with cells swapped to RVT in place; FINAL_INPUT=5_route
+# builds on the routed database itself.
+FINAL_INPUT ?= 5_5_hold
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -33,16 +33,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(abspath $(VERILOG_FILES))')
 
-.PHONY: all synth floorplan place cts grt route eco eco-edit final check-final scan-sim reset-sim signoff signoff-record check-floorplan check-flow check-flow-design timing-place timing-grt ci-flow early clean-flow views FORCE
+# Stages after routing also load the RVT cells, which the hold ECO swaps in
+# place of LVT and SLVT cells of equal footprint. Synthesis and the stages
+# up to routing use LVT and SLVT only (flow/config.mk).
+LATE_VT := LVT SLVT RVT
+ORFS_LATE = $(ORFS) ASAP7_USE_VT='$(LATE_VT)'
+
+.PHONY: all synth floorplan place cts grt route hold-eco final check-final scan-sim reset-sim signoff signoff-record check-floorplan check-flow check-flow-design timing-place timing-grt ci-flow early clean-flow views FORCE
 all: final check-final views
 
 # STAGE STAMPS
 # A stamp holds the hash of a stage's input files and of the flow settings
 # that the stage reads. It is rewritten only when that hash changes, so a
 # stage reruns on a change of content and never on a date alone.
+# A fourth argument names the flow command whose settings are read, where it
+# is not $(ORFS).
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ $(if $(2),$(ORFS) $(addprefix print-,$(2)) | grep -v '^make';) sha256sum $(3); } | sha256sum > $(STAMPS)/$(1).new
+	@{ $(if $(2),$(or $(4),$(ORFS)) $(addprefix print-,$(2)) | grep -v '^make';) sha256sum $(3); } | sha256sum > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "$(1): inputs changed"; fi
 endef
 
@@ -61,7 +69,7 @@ GRT_SETTINGS = CORNERS LAYER_PARASITICS_FILE CELL_PAD_IN_SITES_DETAIL_PLACEMENT 
 	GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN \
 	DONT_USE_CELLS
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
-ECO_SETTINGS = CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DONT_USE_CELLS
+HOLD_ECO_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES
 FINAL_SETTINGS = LAYER_PARASITICS_FILE GDS_ALLOW_EMPTY GDS_FILES FILL_CELLS
 
 $(STAMPS)/synth.sha: FORCE
@@ -88,15 +96,13 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_SETTINGS),$(RESULTS)/5_1_grt.odb flow/route_reports.tcl)
 
-$(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,eco,$(ECO_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc flow/eco_repair.tcl)
-
-$(STAMPS)/eco_route.sha: $(RESULTS)/5_5_eco_edit.odb FORCE
-	$(call stamp,eco_route,ECO_ROUTE_END_ITERATION,$(RESULTS)/5_5_eco_edit.odb flow/eco_route.tcl flow/drt_steps.tcl)
+$(STAMPS)/hold_eco.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,hold_eco,$(HOLD_ECO_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc constraints/shift.sdc \
+		flow/eco_hold.tcl,$(ORFS_LATE))
 
 $(STAMPS)/final.sha: $(RESULTS)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/$(FINAL_INPUT).odb constraints/func.sdc flow/set_rc.tcl \
-		flow/final.tcl)
+		flow/final.tcl,$(ORFS_LATE))
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -205,39 +211,33 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) -no_splash -exit flow/net_names.tcl 2>&1 | tee $(LOGS)/5_4_net_names.log
 	$(call tree_sdc,5_route.sdc)
 
-# REPAIR ECO ON THE ROUTED DATABASE
-eco: $(RESULTS)/5_5_eco.odb
-eco-edit: $(RESULTS)/5_5_eco_edit.odb
+# HOLD ECO ON THE ROUTED DATABASE
+# Hold is repaired on the routed design's own extraction by swapping
+# data-path cells to their RVT twins in place (flow/eco_hold.tcl): no wire
+# changes, so no routing follows. One run a mode, functional then shift,
+# the second on the first's database and extraction.
+hold-eco: $(RESULTS)/5_5_hold.odb
 
-$(RESULTS)/5_5_eco_edit.odb: $(STAMPS)/eco.sha
-	$(call tree_sdc,5_route.sdc)
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco run
-
-# Pins that the router finds without access (DRT-1231) are listed and
-# their nets' wires removed before the next try, up to six tries.
-$(RESULTS)/5_5_eco.odb: $(STAMPS)/eco_route.sha
-	bash scripts/route_memory.sh
-	@unwire=$(OBJECTS)/eco_unwire.txt; rm -f $$unwire; \
-	for round in 1 2 3 4 5 6; do \
-	  if SDU_ROUTE_UNWIRE=$$unwire $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run; then exit 0; fi; \
-	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/5_6_eco_route.log); \
-	  if [[ -z $$pins ]]; then echo "eco: the ECO's routing failed"; exit 1; fi; \
-	  echo "$$pins" >> $$unwire; \
-	  echo "eco: $$(echo "$$pins" | wc -l) pins without access (DRT-1231), their nets to be routed again"; \
-	done; \
-	echo "eco: pins without access after six tries"; exit 1
+$(RESULTS)/5_5_hold.odb: $(STAMPS)/hold_eco.sha
+	rm -f $(RESULTS)/5_5_hold.spef $(RESULTS)/5_5_hold_func.odb
+	SDU_HOLD_MODE=func SDU_HOLD_SDC=$(CURDIR)/constraints/func.sdc SDU_HOLD_INPUT=5_route \
+	  SDU_HOLD_OUTPUT=5_5_hold_func SDU_HOLD_SPEF=$(RESULTS)/5_5_hold.spef \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_hold_func run
+	SDU_HOLD_MODE=shift SDU_HOLD_SDC=$(CURDIR)/constraints/shift.sdc SDU_HOLD_INPUT=5_5_hold_func \
+	  SDU_HOLD_OUTPUT=5_5_hold SDU_HOLD_SPEF=$(RESULTS)/5_5_hold.spef \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_hold_shift run
 
 # FILL, FINAL REPORT AND GDS
 final: $(RESULTS)/6_final.gds
 
 # The platform's final report is replaced by flow/final.tcl, which keeps the
-# obstructions that hold the outline's notch. It reads the routed database,
-# or with FINAL_INPUT=5_5_eco that of the repair ECO.
+# obstructions that hold the outline's notch. It reads the hold ECO's
+# database, or with FINAL_INPUT=5_route the routed database.
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(call tree_sdc,5_route.sdc)
-	SDU_FINAL_INPUT=$(FINAL_INPUT) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report run
+	SDU_FINAL_INPUT=$(FINAL_INPUT) $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report run
 	$(call tree_sdc,6_final.sdc)
-	$(ORFS) do-gds
+	$(ORFS_LATE) do-gds
 
 # The final stage writes 6_final.odb beside the GDS; a clean build reaches
 # it through the GDS rule.
@@ -265,7 +265,7 @@ $(STAMPS)/views.sha: $(RESULTS)/6_final.odb FORCE
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
-	SDU_VIEWS=$(VIEWS) $(ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=7_views_layout run \
+	SDU_VIEWS=$(VIEWS) $(ORFS_LATE) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=7_views_layout run \
 		|| { rm -f $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v; exit 1; }
 	$(CHECK) scripts/check_abstract.py $(VIEWS)/$(TOP).lef $(RESULTS)/6_final.odb 2>&1 | tee $(REPORTS)/views_abstract.rpt \
 		|| { rm -f $(VIEWS)/$(TOP).lef; exit 1; }
@@ -282,12 +282,12 @@ $(OBJECTS)/timing_model.sdc: $(STAMPS)/views.sha
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef &: $(STAMPS)/views.sha $(OBJECTS)/timing_model.sdc
 	@mkdir -p $(VIEWS)
 	SDU_VIEWS=$(VIEWS) SDU_VIEW_CORNER=$* SDU_MODEL_SDC=$(OBJECTS)/timing_model.sdc \
-		$(ORFS) CORNERS=$* RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* run \
+		$(ORFS_LATE) CORNERS=$* RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* run \
 		|| { rm -f $(VIEWS)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_$*.spef; exit 1; }
 
 $(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views.sha $(VIEWS)/$(TOP)_slow.spef
 	SDU_VIEWS=$(VIEWS) SDU_VIEW_MODE=$* SDU_MODE_SDC=$(CURDIR)/constraints/$*.sdc SDU_VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef \
-		$(ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$* run \
+		$(ORFS_LATE) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$* run \
 		|| { rm -f $@; exit 1; }
 
 # The GDS is streamed by the final stage and copied when it differs. A GDS
@@ -366,7 +366,7 @@ loop-timing:
 	  SDU_LOOP_CORNER=$$corner SDU_LOOP_DB=$(LOOP_DB) SDU_LOOP_SDC=$(CURDIR)/constraints/func.sdc \
 	  SDU_LOOP_SPEF=$$( [ $$corner = slow ] && echo '$(LOOP_SPEF_slow)' || echo '$(LOOP_SPEF_fast)' ) \
 	  SDU_LOOP_OUT=$(LOOP_OUT) SDU_FLOW_DIR=$(CURDIR)/flow \
-	  $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/loop_timing.tcl RUN_LOG_NAME_STEM=8_loop_timing_$$corner run || exit 1; \
+	  $(ORFS_LATE) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/loop_timing.tcl RUN_LOG_NAME_STEM=8_loop_timing_$$corner run || exit 1; \
 	done
 	$(PYTHON_EXE) scripts/loop_timing.py $(LOOP_OUT) | tee $(LOOP_OUT)/summary.txt
 
@@ -384,7 +384,7 @@ timing-scan-enable:
 	  SDU_SCAN_DB=$(SCAN_DB) SDU_SCAN_SDC=$(CURDIR)/constraints/shift.sdc SDU_FLOW_DIR=$(CURDIR)/flow \
 	  SDU_SCAN_SPEF=$$( [ $$corner = slow ] && echo '$(SCAN_SPEF_slow)' || echo '$(SCAN_SPEF_fast)' ) \
 	  SDU_SCAN_OUT=$(REPORTS)/scan_enable \
-	  $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scan_enable_timing.tcl RUN_LOG_NAME_STEM=8_scan_enable_$$corner run || exit 1; \
+	  $(ORFS_LATE) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scan_enable_timing.tcl RUN_LOG_NAME_STEM=8_scan_enable_$$corner run || exit 1; \
 	done
 	@grep -h 'scan_enable_timing:' $(LOGS)/8_scan_enable_*.log
 

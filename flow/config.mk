@@ -90,10 +90,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # routed design of run P6 read 1,046 endpoints below zero at FF in the
 # sign-off's extraction (TNS -6.84 ns, about 6.5 ps each, the worst 8.5 ps
 # below the tree stage's figure). Setup is repaired to zero before routing.
-# The repair ECO times the extracted wires and keeps 15 ps of setup and 5 ps
-# of hold. The setup margin covers the wires of its new nets, timed without
-# any, on the slew buffers of high-fanout nets that feed many setup
-# endpoints, and the difference between its extraction and sign-off's.
+# The hold ECO on the routed database (flow/eco_hold.tcl) times its own
+# extraction of the routed wires and swaps cells to RVT until every hold
+# endpoint has 5 ps, while each swap leaves 15 ps of setup through the cell.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export ECO_SETUP_MARGIN = 15
@@ -126,13 +125,3 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # the machine has less than 80 GB of memory and swap together.
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_reports.tcl
 
-# REPAIR ECO
-# Detailed routing after the repair ECO runs to the router's own end: on a
-# database already wired the router routes only the nets without wires in
-# its first three iterations (its incremental mode) and repairs violations
-# from the fourth on, so that a bound of one or two iterations would leave
-# the new nets' violations in place. ECO_ROUTE_END_ITERATION, if set, bounds
-# it for a trial. An ECO iteration passes over the whole die as a first one
-# does, at the same memory: the one attempt, bounded, held 47 GB with 21 GB
-# in swap ten minutes in and was stopped unfinished (run P8).
-export ECO_ROUTE_END_ITERATION ?=

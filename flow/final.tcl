@@ -4,15 +4,14 @@
 # writes the DEF, and stops on this design's outline (ODB-1111): the L-shaped
 # die's notch is held by obstructions that the database itself creates and
 # that cannot be deleted. This step does the rest of that report's work and
-# keeps those obstructions: it fills the rows again (the repair ECO takes the
-# fill cells out), connects the supply pins of every cell added since the
-# last connection, writes the final database, the DEF for the GDS merge and
-# the netlist without physical-only cells. Timing is left to sign-off, which
-# extracts the routed design itself.
+# keeps those obstructions: it fills any row gap again, connects the supply
+# pins of every cell added since the last connection, writes the final
+# database, the DEF for the GDS merge and the netlist without physical-only
+# cells. Timing is left to sign-off, which extracts the routed design itself.
 #
 # Run by the Makefile through the platform flow's run target, which sets the
 # environment that load.tcl reads. Reads the database that SDU_FINAL_INPUT
-# names: 5_5_eco.odb after the repair ECO, or 5_route.odb.
+# names: 5_5_hold.odb after the hold ECO, or 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SDU_FINAL_INPUT).odb 5_route.sdc

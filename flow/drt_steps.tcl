@@ -6,7 +6,7 @@
 # given iteration. Used where the router's own schedule would start with
 # three incremental passes, each as long as a first iteration on this design
 # (run P20): a route taken up from a snapshot (flow/route_resume.tcl) and the
-# routing after an ECO (flow/eco_route.tcl).
+# routing after the repair ECO (flow/eco_route.tcl, outside the build).
 #
 # The incremental pass routes every net without wires along its guides,
 # keeps the wired nets, and checks every worker, so that the violations of

@@ -1,5 +1,9 @@
 # REPAIR ECO ON THE ROUTED DATABASE
 #
+# Not part of the build: the current layout needs no routing after its hold
+# ECO (flow/eco_hold.tcl). This script runs as `make eco` at commit ad0ae93,
+# whose detailed routing of the edited database did not converge (run P25).
+#
 # The flow's repairs before routing judge slew, setup and hold on estimated
 # or global-route parasitics, and the extraction of the routed wires finds a
 # few misses of each (run P24: 190 slew pins on 44 nets, setup -17.1 ps at 11

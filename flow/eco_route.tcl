@@ -1,5 +1,9 @@
 # DETAILED ROUTING AFTER THE REPAIR ECO
 #
+# Not part of the build: the current layout needs no routing after its hold
+# ECO (flow/eco_hold.tcl). This script runs as `make eco` at commit ad0ae93,
+# whose detailed routing of the edited database did not converge (run P25).
+#
 # Routes the nets that flow/eco_repair.tcl left without wires, along the guides
 # of its incremental global routing, and repairs the violations that this
 # leaves, with the router driven one iteration at a time (flow/drt_steps.tcl):

@@ -98,7 +98,7 @@ $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 
 $(STAMPS)/hold_eco.sha: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,hold_eco,$(HOLD_ECO_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc constraints/shift.sdc \
-		flow/eco_hold.tcl,$(ORFS_LATE))
+		flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_common.tcl,$(ORFS_LATE))
 
 $(STAMPS)/final.sha: $(RESULTS)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/$(FINAL_INPUT).odb constraints/func.sdc flow/set_rc.tcl \
@@ -214,12 +214,16 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 # HOLD ECO ON THE ROUTED DATABASE
 # Hold is repaired on the routed design's own extraction by swapping
 # data-path cells to their RVT twins in place (flow/eco_hold.tcl): no wire
-# changes, so no routing follows. One run a mode, functional then shift,
-# the second on the first's database and extraction.
+# changes, so no routing follows. The extraction runs first, on its own
+# (flow/eco_extract.tcl), since it encodes the wires anew in the database
+# that it extracts; then one run a mode, functional then shift, the second
+# on the first's database, both on that extraction.
 hold-eco: $(RESULTS)/5_5_hold.odb
 
 $(RESULTS)/5_5_hold.odb: $(STAMPS)/hold_eco.sha
 	rm -f $(RESULTS)/5_5_hold.spef $(RESULTS)/5_5_hold_func.odb
+	SDU_HOLD_INPUT=5_route SDU_HOLD_SPEF=$(RESULTS)/5_5_hold.spef \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract run
 	SDU_HOLD_MODE=func SDU_HOLD_SDC=$(CURDIR)/constraints/func.sdc SDU_HOLD_INPUT=5_route \
 	  SDU_HOLD_OUTPUT=5_5_hold_func SDU_HOLD_SPEF=$(RESULTS)/5_5_hold.spef \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_hold_func run

@@ -21,14 +21,18 @@
 # Margins: ECO_HOLD_MARGIN (ps) is the hold target; ECO_SETUP_MARGIN (ps)
 # the setup slack that a swap must leave. Times are in the SDC's unit, ps.
 #
-# Reads SDU_HOLD_INPUT.odb; writes SDU_HOLD_OUTPUT.odb and
-# reports/5_5_hold_<mode>.txt. SDU_HOLD_SPEF names the extraction: it is
-# written where the file does not exist yet and read where it does, since
-# the wires do not change between the modes' runs.
+# Reads SDU_HOLD_INPUT.odb and the extraction in SDU_HOLD_SPEF, which
+# flow/eco_extract.tcl writes from the routed database in a run of its own,
+# since the extraction encodes every net's wires anew in the database it
+# extracts. Writes SDU_HOLD_OUTPUT.odb and
+# reports/5_5_hold_<mode>.txt, and stops with an error if the wires it
+# writes differ from those it read (the wire fingerprint of
+# flow/eco_common.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 
 set mode $::env(SDU_HOLD_MODE)
 set input $::env(SDU_HOLD_INPUT)
@@ -44,7 +48,7 @@ set max_rounds 8
 read_db $::env(RESULTS_DIR)/$input.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
-set tech [$db getTech]
+set wires_read [sdu_wire_print $block]
 
 set report [open $::env(REPORTS_DIR)/5_5_hold_$mode.txt w]
 proc note {text} {
@@ -65,70 +69,18 @@ if {[$db findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
 if {[$db findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
   error "eco_hold: no RVT masters after reading $rvt_lef"
 }
-foreach corner $::env(CORNERS) {
-  if {![llength [get_lib_cells -quiet */BUFx2_ASAP7_75t_R]]} {
-    error "eco_hold: no RVT Liberty cells loaded for corner $corner"
-  }
+if {![llength [get_lib_cells -quiet */BUFx2_ASAP7_75t_R]]} {
+  error "eco_hold: no RVT Liberty cells loaded"
 }
 
-# NAMES THAT READ AS HIERARCHY
-# The SRAM clock taps of the tree stage and their nets are named after their
-# macro, with the macro's slashes, and the database keeps the synthesized
-# hierarchy, so such a name read back from a SPEF is taken as a path through
-# a module that does not exist. For the extraction and the timing, such
-# names get underscores for those slashes; every name is given back before
-# the database is written.
-set modules [dict create]
-foreach child [[$block getTopModule] getChildren] {
-  dict set modules [$child getName] 1
-}
-proc flat_name {name} {
-  global modules
-  if {![regexp {^((?:[^/\\]|\\.)*)/} $name -> first]} { return "" }
-  if {[dict exists $modules $first]} { return "" }
-  return [regsub -all {((?:^|[^\\])(?:\\\\)*)/} $name {\1_}]
-}
-set renamed_insts {}
-set renamed_nets {}
-foreach inst [$block getInsts] {
-  set old [$inst getName]
-  set new [flat_name $old]
-  if {$new eq ""} continue
-  if {[$block findInst $new] ne "NULL"} { error "eco_hold: cell $new exists already" }
-  $inst rename $new
-  lappend renamed_insts $new $old
-}
-foreach net [$block getNets] {
-  set old [$net getName]
-  set new [flat_name $old]
-  if {$new eq ""} continue
-  if {[$block findNet $new] ne "NULL"} { error "eco_hold: net $new exists already" }
-  $net rename $new
-  lappend renamed_nets $new $old
-}
-note "[expr {[llength $renamed_insts] / 2}] cells and [expr {[llength $renamed_nets] / 2}] nets renamed for the timing"
+# Names that would read as hierarchy in the SPEF are renamed as in the
+# extraction's run, and given back before the database is written.
+set renames [sdu_flatten_names $block]
+note "[expr {[llength [lindex $renames 0]] / 2}] cells and [expr {[llength [lindex $renames 1]] / 2}] nets renamed for the timing"
 
 # EXTRACTION
-# The platform's extraction rules, with the cut resistances of the
-# platform's RC settings (setRC.tcl, kohm there, ohm in the database).
-# The database's own cut resistances are given back before it is written.
-set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
-set cut_before {}
-dict for {name ohms} $cut_ohms {
-  set layer [$tech findLayer $name]
-  if {$layer eq "NULL"} { error "eco_hold: no layer $name" }
-  lappend cut_before $name [$layer getResistance]
-}
-if {![file exists $spef]} {
-  dict for {name ohms} $cut_ohms { [$tech findLayer $name] setResistance $ohms }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef.new
-  file rename -force $spef.new $spef
-  note "extracted to $spef"
-} else {
-  note "extraction read from $spef"
-}
+if {![file exists $spef]} { error "eco_hold: no extraction at $spef" }
+note "extraction read from $spef"
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -290,10 +242,12 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 2
 report_check_types -max_slew -max_capacitance -violators
 
-# Names and cut resistances are given back before the database is written.
-foreach {new old} $renamed_insts { [$block findInst $new] rename $old }
-foreach {new old} $renamed_nets { [$block findNet $new] rename $old }
-dict for {name ohms} $cut_before { [$tech findLayer $name] setResistance $ohms }
+# Names are given back before the database is written, and its wires must
+# be those that were read.
+sdu_restore_names $block $renames
+set wires_now [sdu_wire_print $block]
+note "wires: [lindex $wires_read 0] wired nets, [lindex $wires_read 1] wire entries read; [lindex $wires_now 0] and [lindex $wires_now 1] to be written"
+if {$wires_now ne $wires_read} { error "eco_hold: the wires changed during the ECO" }
 
 write_db $::env(RESULTS_DIR)/$output.odb
 close $report

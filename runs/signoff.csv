@@ -7,7 +7,7 @@ teesta_sdu,core_area_um2,87344.7
 teesta_sdu,die_area_um2,88704.7
 teesta_sdu,excepted_endpoints,548
 teesta_sdu,exceptions,17
-teesta_sdu,hold_slack_ns,-0.005258
+teesta_sdu,hold_slack_ns,0.005723
 teesta_sdu,max_delays_ns,0.8417
 teesta_sdu,period_ns,0.8417
 teesta_sdu,power_mw,125.341

@@ -102,7 +102,7 @@ Hookup and timing:
 
 - ``scan_en`` high opens every clock gate and selects the scan input of every flop. It is a plain input with no synchronizer; the tester holds it steady around each shift edge. In ``func`` it is held low.
 - Shift runs both clocks at 10 ns (``constraints/shift.sdc``), with 2 ns of input and output delay at each scan and functional port, counted from the mean register clock arrival of the port's clock. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``; the two never meet, so the clocks may stay asynchronous in shift.
-- ``scan_en`` is timed in shift mode from its pin, with the 2 ns input budget of every shift port, to all 29,420 SE pins and clock-gate test enables. On the routed design of run P26, with the sign-off's extraction, it reaches them between 64 ps (FF) and 4.93 ns (SS) after the pin, with 2.93 ns of setup slack at SS and 16.1 ps of hold slack at FF (``make timing-scan-enable``). The tester changes ``scan_en`` within 2 ns after a shift clock edge, and the change takes effect at the next edge.
+- ``scan_en`` is timed in shift mode from its pin, with the 2 ns input budget of every shift port, to all 29,420 SE pins and clock-gate test enables. On the final design of run P27, with the sign-off's extraction, it reaches them between 64 ps (FF) and 4.93 ns (SS) after the pin, with 2.93 ns of setup slack at SS and 16.1 ps of hold slack at FF (``make timing-scan-enable``). The tester changes ``scan_en`` within 2 ns after a shift clock edge, and the change takes effect at the next edge.
 - Shift does not depend on the resets, since every flop takes its scan input while ``scan_en`` is high. The reset synchronizers' flops are on the chains too (the core's first stage opens chain 6), so the internal resets follow the shifted contents; apply a functional reset of both domains after a scan session, before functional use.
 
 Pins, layers and power
@@ -113,7 +113,7 @@ Pin edges and layers are those of the plan (Floorplan, Pins). The notch's two in
 - ``ref_rsp0_*`` on the vertical inner edge, on M4 and M6,
 - ``ref_rsp1_*`` and ``ref_req_*`` on the horizontal inner edge, on M5 and M7.
 
-Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The whole sign-off of run P26 measured the macro's own static drop on the routed design of the current flow, with the workload's activity, at 0.79% (5.5 mV) on VDD and 1.53% (10.7 mV) on VSS.
+Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The whole sign-off of run P27 measured the macro's own static drop on the final design of the current flow, with the workload's activity, at 0.79% (5.5 mV) on VDD and 1.53% (10.7 mV) on VSS.
 
 Hand-off views
 --------------
@@ -132,7 +132,7 @@ SPEF SS, FF ``teesta_sdu_slow.spef``, ``_fast.spef`` ``extract_parasitics`` with
 SDC         ``teesta_sdu_func.sdc``, ``_shift.sdc``  ``write_sdc`` after the mode's constraints                  every named object found
 =========== ======================================== =========================================================== =============================
 
-The scripts are ``flow/views_layout.tcl`` (LEF and netlist), ``flow/views.tcl`` (SPEF and Liberty, once a corner) and ``flow/views_sdc.tcl`` (SDC, once a mode). A view whose run or check fails is removed. The figures below are from the build of the views in run P24 (``make signoff`` from a clean clone of commit 231553a), on its routed and final database with the parasitics extracted from its wires; run P23 built the same figures from the same flow.
+The scripts are ``flow/views_layout.tcl`` (LEF and netlist), ``flow/views.tcl`` (SPEF and Liberty, once a corner) and ``flow/views_sdc.tcl`` (SDC, once a mode). A view whose run or check fails is removed. The figures below are from the build of the views in run P27 (``make signoff-record`` at commit 0734f45), on its final database, which is run P26's routed database after the hold ECO, with the parasitics extracted from its wires.
 
 LEF
 ~~~
@@ -163,40 +163,40 @@ Liberty models
 
 ``write_timing_model`` counts the clock port's driving cell into every arc, so the models are written from a copy of the ``func`` constraints without ``set_driving_cell``, which the Makefile makes from ``constraints/func.sdc`` at build time. In the same run as each model, the block's worst paths through the decision port and the reference response inputs are timed and set against the model's arcs. Both figures count from the clock edge at the ``clk`` pin without clock uncertainty, and the model's clock-to-output table is read at the port's 4 fF load. A setup figure is the time before that edge by which an input must arrive, and a hold figure the time after it for which the input must stay. The figures are in ps, and the model's setup and hold figures are scalars.
 
-====== ====================== ====================== ====== ====== ====================
-corner arc                    port                   model  block  block without derate
-====== ====================== ====================== ====== ====== ====================
-SS     clock to output, late  ``dec_data[58]`` rise  812.6  850.8  810.3
-SS     clock to output, early ``dec_data[23]`` fall  656.0  630.1  663.3
-SS     setup                  ``ref_rsp0_valid`` fall −109.2 −64.1  −109.2
-SS     setup                  ``ref_rsp1_valid`` fall −96.2  −52.1  −96.2
-SS     hold                   ``ref_rsp0_data[19]``  399.0  430.9  399.0
-SS     hold                   ``ref_rsp1_data[188]`` 438.2  469.6  438.2
-FF     clock to output, late  ``dec_data[58]`` fall  510.9  535.2  509.7
-FF     clock to output, early ``dec_data[23]`` fall  411.6  393.5  414.2
-FF     setup                  ``ref_rsp0_valid`` fall −68.8  −39.6  −68.8
-FF     setup                  ``ref_rsp1_valid`` rise −59.8  −30.4  −59.8
-FF     hold                   ``ref_rsp0_data[19]``  264.9  284.9  264.9
-FF     hold                   ``ref_rsp1_data[188]`` 280.5  301.4  280.5
-====== ====================== ====================== ====== ====== ====================
+====== ====================== ======================= ====== ====== ====================
+corner arc                    port                    model  block  block without derate
+====== ====================== ======================= ====== ====== ====================
+SS     clock to output, late  ``dec_valid`` rise      866.3  898.2  855.4
+SS     clock to output, early ``dec_data[0]`` fall    643.7  612.6  644.9
+SS     setup                  ``ref_rsp0_valid`` fall −150.5 −108.1 −150.5
+SS     setup                  ``ref_rsp1_valid`` rise −148.0 −106.5 −148.0
+SS     hold                   ``ref_rsp0_data[34]``   391.7  422.2  391.7
+SS     hold                   ``ref_rsp1_data[188]``  442.8  474.0  442.8
+FF     clock to output, late  ``dec_valid`` rise      534.2  555.5  529.1
+FF     clock to output, early ``dec_data[0]`` fall    395.3  375.7  395.5
+FF     setup                  ``ref_rsp0_valid`` fall −75.8  −47.6  −75.8
+FF     setup                  ``ref_rsp1_valid`` fall −100.4 −73.5  −100.4
+FF     hold                   ``ref_rsp0_data[64]``   258.1  277.6  258.1
+FF     hold                   ``ref_rsp1_data[188]``  285.3  305.7  285.3
+====== ====================== ======================= ====== ====== ====================
 
-The hold rows are for ``ref_rsp0_data[19]`` rising at SS and falling at FF, and ``ref_rsp1_data[188]`` falling at both.
+The hold rows are for ``ref_rsp0_data[34]`` rising at SS, ``ref_rsp0_data[64]`` falling at FF, and ``ref_rsp1_data[188]`` falling at both.
 
 We read three things from it:
 
-- The models carry no OCV derate, because ``write_timing_model`` sets the SDC's derates aside. Without the derates the block matches the model's setup and hold exactly, and its clock-to-output within 7.3 ps.
-- With the derates the reference responses must arrive up to 45.2 ps earlier at SS (29.4 ps at FF) and be held up to 31.9 ps longer (20.9 ps at FF) than the model says. A cell-delay derate at the SoC scales the model's delay arcs but not its setup and hold values, so the SoC must add these figures as margin at the reference response ports.
-- A model has one clock-to-output table, taken from the late arrival. An early derate of 0.95 at the SoC, as in the block's own constraints, takes the decision port's 656.0 ps at SS to 623.2 ps, below the block's early 630.1 ps, and 411.6 ps at FF to 391.0 ps, below 393.5 ps.
+- The models carry no OCV derate, because ``write_timing_model`` sets the SDC's derates aside. Without the derates the block matches the model's setup and hold exactly, and its clock-to-output within 10.9 ps.
+- With the derates the reference responses must arrive up to 42.3 ps earlier at SS (28.3 ps at FF) and be held up to 31.2 ps longer (20.4 ps at FF) than the model says. A cell-delay derate at the SoC scales the model's delay arcs but not its setup and hold values, so the SoC must add these figures as margin at the reference response ports.
+- A model has one clock-to-output table, taken from the late arrival. An early derate of 0.95 at the SoC, as in the block's own constraints, takes the decision port's 643.7 ps at SS to 611.5 ps, below the block's early 612.6 ps, and 395.3 ps at FF to 375.5 ps, below 375.7 ps.
 
 Netlist, SPEF and SDC
 ~~~~~~~~~~~~~~~~~~~~~
 
-The netlist holds 186,938 of the final database's 528,230 instances, without fill, decap and tap cells (run P24). The views' run reports 186,481 of 186,918 signal nets with routed wires, and its names check found no cell or net named as a path through no module. The kit's extraction rules hold one RC model, so the two SPEF files hold the same extraction, each written in its own corner's run. Each is read back in that run, and the run fails if a cell or net is named so that a reader of the SPEF cannot find it. The SDC views are written after the mode's constraints are read on the slow corner's parasitics, which choose the reference register of the port budgets. Each names 1,207 objects, and every one of them was found in the design.
+The netlist holds 187,644 of the final database's 529,536 instances, without fill, decap and tap cells (run P27). The views' run reports 187,158 of 187,595 signal nets with routed wires, and its names check found no cell or net named as a path through no module. The kit's extraction rules hold one RC model, so the two SPEF files hold the same extraction, each written in its own corner's run. Each is read back in that run, and the run fails if a cell or net is named so that a reader of the SPEF cannot find it. The SDC views are written after the mode's constraints are read on the slow corner's parasitics, which choose the reference register of the port budgets. The ``func`` view names 1,207 objects and the ``shift`` view 29,961, and every one of them was found in the design.
 
 What has not run
 ~~~~~~~~~~~~~~~~
 
-- The views have been built from a routed database of the current flow in runs P23 and P24 only, and the block is not signed off (README, section What is closed and what is open): the routed design misses setup by 17.1 ps at 11 endpoints and hold by 1.75 ps at two input ports, and 190 pins exceed the slew limit. The models will be built again from the database that closes them.
+- The block is not signed off (README, section What is closed and what is open): the views are built from run P27's final database, whose whole sign-off passed every group but ``clocks``, where one port register's clock arrives 45.0 ps after its clock's mean at SS against a bound of 42.1 ps. The models will be built again from the database that closes it.
 - Nothing built is committed, so the views are rebuilt with ``make views`` from the final database; no ``[[rebuilt]]`` entry holds a committed view.
 
 What is estimated

@@ -6,7 +6,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Final database of run P27 (`6_final.odb`: run P26's routed database, from a clean clone of commit 7da3990 brought to commit 404b3bb before global routing, RTL of commit 7da3990, routed by the router to its own end with no violation, then the hold ECO and the final stage of commit 0734f45), drawn by `scripts/layout_picture.py`; the hold ECO changes no placement or wire, so the picture is the same file as run P26's. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings. The notch at the north-east is left open for the reference cache.
 
-The block is **not signed off**: one item is open. Run P27 (record `runs/p27_hold_eco.rst`) is run P26's routed database of the current RTL, in which the SATD's block issue ends at its slot's cancel (commit 7da3990), laid out from a clean clone with the current flow (record `runs/p26_satd_issue.rst`), after the hold ECO on the routed database and the final stage of commit 0734f45. Its whole sign-off (`make signoff-record` at commit 0734f45) passed every group but `clocks`, whose port skew misses by 2.9 ps at one of 1,208 port registers (45.0 ps against 42.1 ps at SS), in `signoff/pending`. Setup (+10.3 ps at SS), hold (+5.7 ps at FF, in both modes), slew, capacitance, DRC, LVS, the routing check, static IR drop, the RTL match, equivalence, the gate-level runs, bench, coverage, mutants, crossings, macros and power pass. Hold on the routed design is repaired by the hold ECO (`flow/eco_hold.tcl`, `make hold-eco`), which times the routed wires on its own extraction and swaps data-path cells to their RVT twins of equal footprint, so that no wire changes: 17 cells for the 10 endpoints below 5 ps, which took run P26's −5.26 ps at four endpoints to +5.7 ps. The repair ECO with delay cells and routing (`flow/eco_repair.tcl`, `flow/eco_route.tcl`) is outside the build; it runs as `make eco` at commit ad0ae93, and its detailed routing did not converge on run P25's database.
+The block is **not signed off**: one item is open. Run P27 (record `runs/p27_hold_eco.rst`) is run P26's routed database of the current RTL, in which the SATD's block issue ends at its slot's cancel (commit 7da3990), laid out from a clean clone with the current flow (record `runs/p26_satd_issue.rst`), after the hold ECO on the routed database and the final stage of commit 0734f45. Its whole sign-off (`make signoff-record` at commit 0734f45) passed every group but `clocks`, whose port skew misses by 2.9 ps at one of 1,208 port registers (45.0 ps against 42.1 ps at SS), in `signoff/pending`. Setup (+10.3 ps at SS), hold (+5.7 ps at FF, in both modes), slew, capacitance, DRC, LVS, the routing check, static IR drop, the RTL match, equivalence, the gate-level runs, bench, coverage, mutants, crossings, macros and power pass. Hold on the routed design is repaired by the hold ECO (`flow/eco_hold.tcl`, `make hold-eco`), which times the routed wires on its own extraction and swaps data-path cells to their RVT twins of equal footprint, so that no wire changes (17 cells in run P27).
 
 The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended (section Detailed routing of runs P13 and P14 below); run P23 routed the current flow to the router's end. Since run P19 the tree stage also moves leaf buffers that the tree builder left more than 20 um from their registers to them, and ends each SRAM clock chain beside its macro in an ICGx5 or a BUFx12, so that no clock pin sees more than 60 ps of slew at TT on the global routes. Since run P26 the repair on the global routes keeps margins for what the routed extraction loses (15 ps of setup, 10 ps of hold, 25% of the slew limit), and the route stage first repairs hold from `scan_en`, which shift mode times from its port, on the global routes. Since run P27 hold is repaired once more on the routed design, by threshold swaps that change no wire.
 
@@ -22,7 +22,7 @@ Figures of run P27 are from its whole sign-off (`make signoff-record` at commit 
 | line and branch coverage | at least 90% each | 100% of 1,996 lines, 100% of 995 branches (4 points excluded with a reason) | `--only coverage`, RTL 7da3990, bench of commit 0d08682 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `--only mutants`, RTL 7da3990, bench of commit 0d08682 |
 | core clock, setup | 841.7 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | met on the routed and extracted design: +10.3 ps at SS in `func` (`pick_live` of lane group 1's vertical filter 4 to `vertical_part_q[4][29]`), +660 ps in `shift`; the repair on the global routes keeps 15 ps for the routed extraction and reached +6.1 ps there (P24: −17.1 ps at 11 endpoints with no such margin); the hold ECO left it unchanged | P27 whole sign-off, commit 0734f45 |
-| hold | 8 ps uncertainty; repaired after the tree with a 15 ps margin, after global routing with 10 ps, and on the routed design by the hold ECO with 5 ps | met on the routed and extracted design: +5.7 ps at FF in `func` and `shift` (`desc_data[20]` to `u_front/in_data[20]`), +12.5 ps at TT, +20.6 ps at SS; the hold ECO swapped 17 cells to RVT in place for the 10 endpoints below 5 ps on its own extraction, which read −5.19 ps before (P26's sign-off on the same wires: −5.26 ps at 4 endpoints, now +6.9, +7.7, +13.8 and +7.4 ps) | P27 whole sign-off, commit 0734f45 |
+| hold | 8 ps uncertainty; repaired after the tree with a 15 ps margin, after global routing with 10 ps, and on the routed design by the hold ECO with 5 ps | met on the routed and extracted design: +5.7 ps at FF in `func` and `shift` (`desc_data[20]` to `u_front/in_data[20]`), +12.5 ps at TT, +20.6 ps at SS; the hold ECO swapped 17 cells to RVT in place for the 10 endpoints below 5 ps on its own extraction | P27 whole sign-off, commit 0734f45 |
 | slew, capacitance, fanout | slew at most 0.32 ns (SDC), Liberty's capacitance | met in both modes at every corner; the repair on the global routes buffered 67 nets with 106 buffers under a 25% slew margin (P24: 190 pins over at SS, worst 0.409 ns, on three placement buffers' nets of 92 to 128 loads) | P27 whole sign-off, commit 0734f45 |
 | SRAM clock advance | 40 ps at FF (plan, DR-9; the flow aims at 40 to 55 ps) | all ten macros at 41.7 to 54.1 ps at FF after the tree's repair (P21 to P25: 40.9 to 54.2 ps) | P26 tree stage, commit 7da3990 |
 | clock insertion | as short as the tree allows (OCV costs 5% of every unshared clock path) | mean register clock arrival 592.2 ps at SS, 360.7 ps at FF (P14), against 671.1 and 407.6 ps (P10); largest setup skew 365.8 ps against 552.4 ps, most of it at the lanes gate's clones | P14, P10 tree stages |
@@ -67,7 +67,7 @@ Closed (landed and passing):
 - the timing record of the cost loop and the cancel fanout on the sign-off's extraction of the current layout (`runs/p27_loop_timing.rst`): the loop keeps 205.2 ps of setup at SS and the cancel's fanout 35.7 ps at its tightest, into a patch buffer's address behind the SRAM clock advance; those SRAM paths rest on the fakeram's typical view;
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
-- SIGNOFF PASS, and so the release: run P27's whole sign-off ends `SIGNOFF OPEN teesta_sdu (not signed off): 27 passed; open: clocks`, on the port skew below; `make signoff` from a clean clone reaches the final database in 4 h 8 min on a machine of run P16's kind (P24, before the hold ECO, which adds about 10 minutes: P27), so with the sign-off's own two hours (P27: 2 h 17 min with the views) it does not fit in six hours on such a machine, and needs about 7 h 30 min before the sign-off on the slower machine of runs P17 to P22;
+- SIGNOFF PASS, and so the release: run P27's whole sign-off ends `SIGNOFF OPEN teesta_sdu (not signed off): 27 passed; open: clocks`, on the port skew below; `make signoff`, which compares a run with these recorded figures, has not run since; `make signoff` from a clean clone reaches the final database in 4 h 8 min on a machine of run P16's kind (P24, before the hold ECO, which adds about 10 minutes: P27), so with the sign-off's own two hours (P27: 2 h 17 min with the views) it does not fit in six hours on such a machine, and needs about 7 h 30 min before the sign-off on the slower machine of runs P17 to P22;
 - the hold ECO only swaps cells to RVT: a path below its 5 ps target whose cells are all RVT already or guarded for setup is left, listed in `reports/5_5_hold_<mode>.txt`, and the stage does not fail on it, so the sign-off's hold check is the judge; it times both corners in one run, where the sign-off loads one corner a run, and read run P26's routed design within 0.07 ps of the sign-off's hold (−5.19 against −5.26 ps); it has run on one routed database only (run P27);
 - port skew on the routed design (run P27's `clocks` group, as run P26's): one port register, `u_back/u_decision/g_entry[2].entry_q[273]`, 45.0 ps after its clock's mean arrival at SS against 42.1 ps (run P25: another register, in the neighbor store, at 48.8 ps); every other clock item passes, clock-pin slew included; no change has yet aimed at the late port register itself;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;

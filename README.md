@@ -97,7 +97,7 @@ is the continuous-integration command (`.ci/run` calls it). It checks the genera
 
     make all
 
-runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` builds the flow to the final database if it is not built, then the views (three at a time, since the sign-off's fault checks read them), then runs the whole sign-off, whose `record` check holds the run's figures to the committed `runs/signoff.csv`. New figures are written only by `make signoff-record`, a whole sign-off of its own with `--record`, and are committed with that run's record. `runs/signoff.csv` holds the figures of run P27's record run (`make signoff-record` at commit 0734f45 on the final database of run P26's clean-clone flow run after the hold ECO). On P16's machine the flow before the sign-off took about 3 h 15 min; on the slower machine of run P17 the stages before routing took 2 to 2.7 times as long. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing runs to the router's own end and grew to 59.5 GB of memory and swap together in its first iteration (run P14), so `make route` first runs `scripts/route_memory.sh`, which adds a swap file (as root) where memory and swap together are under 80 GB; on a 48 GB machine the router runs with no other flow beside it. The router writes its database after every iteration (`results/route_snapshots/drt_iter<N>.odb`, about 310 MB each), and `make route` run again after a stop takes the route up from the newest snapshot of the same route inputs (`flow/route_resume.tcl`, `scripts/route_snapshot.sh`). Given a wired database, the router's own schedule would run its first three iterations incrementally, each as long as a first iteration on this design (about an hour on the machine of run P20), so the stage drives the router one iteration at a time instead (its single-step mode): one incremental pass, which routes nets left without wires and finds the snapshot's violations again, then the router's schedule from the iteration after the snapshot's to no violation. On the platform's `gcd` design, taken up after its first iteration, that gave 49, 13, 6, 1, 1 and 0 violations against the unbroken route's 62, 12, 6, 1, 1 and 0 (3 min 42 s against 4 min 8 s at one thread); it has not yet taken up a route of this design. The router's widening of workers after a congested iteration is not reproduced, and no snapshot is written while a route is taken up. Pins that the router then finds without access (DRT-1231, run P20) have their nets' wires removed and the route is taken up again, up to six rounds. A change to any route input starts it from the global routes. `make views` builds the hand-off views from the final database (`doc/integration.rst`), and `make all` and `make signoff` build them too. The repair ECO with delay cells and routing of the changed nets (`flow/eco_repair.tcl`, `flow/eco_route.tcl`) is outside the build: it runs as `make eco` at commit ad0ae93, and its detailed routing did not converge on run P25's database. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make hold-eco` (the hold ECO on the routed database, `flow/eco_hold.tcl`, which `make final` builds on: it extracts the routed wires itself, times each mode with both corners loaded, and swaps the data-path cells of every hold path below 5 ps to their RVT twins of equal footprint and pin shapes while the setup slack through each cell stays above 15 ps, so that no wire changes and no routing follows; the stages after routing load the RVT cells, the stages before it LVT and SLVT only; `make final FINAL_INPUT=5_route` builds on the routed database itself), `make timing-scan-enable` (the latest and earliest arrival of `scan_en` at the SE pins and test enables in shift mode, with their slack, on the sign-off's extraction), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
+runs the whole flow to GDS (`make final`) and the project's own checks on the routed database (`make check-final`: utilization over the L, Vt mix, pin edges, macro orientation and keep-outs, routing layers, scan chains, the gate-level scan shift simulation and the four-state reset simulation). `make signoff` builds the flow to the final database if it is not built, then the views (three at a time, since the sign-off's fault checks read them), then runs the whole sign-off, whose `record` check holds the run's figures to the committed `runs/signoff.csv`. New figures are written only by `make signoff-record`, a whole sign-off of its own with `--record`, and are committed with that run's record. `runs/signoff.csv` holds the figures of run P27's record run (`make signoff-record` at commit 0734f45 on the final database of run P26's clean-clone flow run after the hold ECO). On P16's machine the flow before the sign-off took about 3 h 15 min; on the slower machine of run P17 the stages before routing took 2 to 2.7 times as long. Each flow stage saves its database and restarts only when the content of its inputs or settings changes (`build/teesta_sdu/stamps/`). Detailed routing runs to the router's own end and grew to 59.5 GB of memory and swap together in its first iteration (run P14), so `make route` first runs `scripts/route_memory.sh`, which adds a swap file (as root) where memory and swap together are under 80 GB; on a 48 GB machine the router runs with no other flow beside it. The router writes its database after every iteration (`results/route_snapshots/drt_iter<N>.odb`, about 310 MB each), and `make route` run again after a stop takes the route up from the newest snapshot of the same route inputs (`flow/route_resume.tcl`, `scripts/route_snapshot.sh`). Given a wired database, the router's own schedule would run its first three iterations incrementally, each as long as a first iteration on this design (about an hour on the machine of run P20), so the stage drives the router one iteration at a time instead (its single-step mode): one incremental pass, which routes nets left without wires and finds the snapshot's violations again, then the router's schedule from the iteration after the snapshot's to no violation. On the platform's `gcd` design, taken up after its first iteration, that gave 49, 13, 6, 1, 1 and 0 violations against the unbroken route's 62, 12, 6, 1, 1 and 0 (3 min 42 s against 4 min 8 s at one thread); it has not yet taken up a route of this design. The router's widening of workers after a congested iteration is not reproduced, and no snapshot is written while a route is taken up. Pins that the router then finds without access (DRT-1231, run P20) have their nets' wires removed and the route is taken up again, up to six rounds. A change to any route input starts it from the global routes. `make views` builds the hand-off views from the final database (`doc/integration.rst`), and `make all` and `make signoff` build them too. The repair ECO with delay cells and routing of the changed nets (`flow/eco_repair.tcl`, `flow/eco_route.tcl`) is outside the build: it runs as `make eco` at commit ad0ae93, and its detailed routing did not converge on run P25's database. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make hold-eco` (the hold ECO on the routed database, `flow/eco_hold.tcl`, which `make final` builds on: it extracts the routed wires in a run of its own that writes no database (`flow/eco_extract.tcl`; the extraction encodes the wires anew in the database it reads, and the swap runs stop if the wires they write differ from those they read), times each mode with both corners loaded, and swaps the data-path cells of every hold path below 5 ps to their RVT twins of equal footprint and pin shapes while the setup slack through each cell stays above 15 ps, so that no wire changes and no routing follows; the stages after routing load the RVT cells, the stages before it LVT and SLVT only; `make final FINAL_INPUT=5_route` builds on the routed database itself), `make timing-scan-enable` (the latest and earliest arrival of `scan_en` at the SE pins and test enables in shift mode, with their slack, on the sign-off's extraction), `make scan-sim`, `make reset-sim`, `make check-floorplan`, `make timing-place`, `make early`. The build folder is `build/` (set `BUILD=` for another).
 
 ## Layout of the repository
 

@@ -79,7 +79,7 @@ Open (each with its run; `signoff/pending` holds the sign-off's rows):
 - the interpolator is laid out for `LANES` = 16 only, so the workload cannot be measured at 12 lanes (the plan's arithmetic rules 12 out at 8,400 tile cycles);
 - the stores' immediate assertions fire before reset has acted when the bench starts from random register values with some seeds; they judge nothing after reset, and gate-level runs carry no assertions;
 - the request check rests on three bench events in which the request register was free when a cancel came, so a bench case that cancels then would make it stronger;
-- continuous integration: `make test NUM_CORES=3 BENCH_CORES=2` (the command of `.ci/run` with fewer cores) from a clean clone of commit 0734f45 with an empty HOME passed in 26 min 36 s at low priority beside run P27's sign-off, and from a clean clone of commit ec2a6de in 28 min 30 s beside its final stage; from a clean clone of commit eb8f540 it passed in 55 min 57 s at low priority beside run P26's router; `.ci/run` from a clean clone of commit 2a5cd21 with an empty HOME passed in 38 min 4 s at low priority beside run P25's router (iterations 4 to 8, 14 threads); before that, from a clean clone of commit 3800e8d with an empty HOME passed in 23 min 32 s on the machine of run P24, at low priority beside that run's last router iterations (mostly one thread); earlier it passed on commit bf0dc79 in 22 min 3 s (the CI service's own time), and from a clean clone of commit dec47f5 (the flow of run P19; the commits after it change only records) with an empty HOME in 45 min 9 s on the slower machine of runs P18 and P19, alone on it, and a clean clone of commit 4efbd19 took 24.3 minutes here while run P14's tree stage and global routing ran beside it. Synthesis (about 7 minutes, single-threaded, with ABC run module by module) and timing-driven global placement (about 10 minutes, half of it in its two repair passes) take most of it, so the 20 minutes aimed at are not reached without changing the flow itself.
+- continuous integration: `.ci/run` from a clean clone of commit a1b7d40 with an empty HOME passed in 28 min 58 s, alone on the machine of run P27 (the commits after it change only the README); `make test NUM_CORES=3 BENCH_CORES=2` (the command of `.ci/run` with fewer cores) from a clean clone of commit 0734f45 with an empty HOME passed in 26 min 36 s at low priority beside run P27's sign-off, and from a clean clone of commit ec2a6de in 28 min 30 s beside its final stage; from a clean clone of commit eb8f540 it passed in 55 min 57 s at low priority beside run P26's router; `.ci/run` from a clean clone of commit 2a5cd21 with an empty HOME passed in 38 min 4 s at low priority beside run P25's router (iterations 4 to 8, 14 threads); before that, from a clean clone of commit 3800e8d with an empty HOME passed in 23 min 32 s on the machine of run P24, at low priority beside that run's last router iterations (mostly one thread); earlier it passed on commit bf0dc79 in 22 min 3 s (the CI service's own time), and from a clean clone of commit dec47f5 (the flow of run P19; the commits after it change only records) with an empty HOME in 45 min 9 s on the slower machine of runs P18 and P19, alone on it, and a clean clone of commit 4efbd19 took 24.3 minutes here while run P14's tree stage and global routing ran beside it. Synthesis (about 7 minutes, single-threaded, with ABC run module by module) and timing-driven global placement (about 10 minutes, half of it in its two repair passes) take most of it, so the 20 minutes aimed at are not reached without changing the flow itself.
 
 ### Detailed routing of runs P13 and P14
 

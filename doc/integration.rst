@@ -64,7 +64,7 @@ The unit's throughput figure is measured with the bench's cache model, which ret
 Other partners
 --------------
 
-- Descriptor source. A descriptor's fence must count only write-backs that the encoder will send without waiting for the decision of that CU or of any later CU. Descriptors are accepted ahead of their fences, but the neighbor reads wait for them. It sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
+- Descriptor source. A descriptor's fence must count only write-backs that the encoder will send without waiting for the decision of that CU or of any later CU. Descriptors are accepted ahead of their fences, but the neighbor reads wait for them. The encoder sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
 - Write-back source. The write-back with ``ctu_close`` is sent only after the decisions of every CU of its CTU have been received, and a CTU's write-backs are sent in order.
 - Decision sink. Decisions leave in descriptor order. Holding ``dec_ready`` low stalls the unit.
 - Source and motion streams. The unit holds two CTUs of source and two windows of motion, and keeps a stream's ready low until one of its buffers is released.
@@ -80,7 +80,7 @@ The ring master must follow these rules:
 - Write a picture's settings set fields first (addresses +1 to +7) and its control register (+0) last, since the control write is what makes the set valid.
 - Write into the node set that does not hold the picture the unit is using. Overwrite a set only after register 32 shows that the unit has applied the tag of a later picture, because a core reset alone makes the unit pull the current picture's set again.
 - After a ring reset, write both sets again. The node's sets are invalid until then, while the unit goes on with the sets it holds.
-- Ignore reads of register 32 in the four ring cycles after a core reset starts.
+- Ignore reads of register 32 in the six ring cycles after a core reset starts.
 
 A picture's settings may arrive after its first descriptor. That descriptor then waits in the unit's input register with ``desc_ready`` low, and the unit repeats its pull until the set with the wanted tag is valid. A late set therefore stalls the encoder but loses nothing.
 

@@ -120,7 +120,7 @@ The fence of every CU of a CTU counts the ``ctu_close`` write-back of the previo
 
 A descriptor waits in the unit's input register, with ``desc_ready`` low, until the core holds the settings of its ``pic_tag`` (see Settings pull), the source of its CTU has been received in full, and the collocated window that it names has been received in full.
 
-Fence. The unit counts applied write-backs modulo 256 from reset. Neighbor reads for a CU wait until that count has reached ``fence``, that is, until (count − fence) mod 256 is below 128. The descriptor is accepted without waiting for the fence, and so are later descriptors. It sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
+Fence. The unit counts applied write-backs modulo 256 from reset. Neighbor reads for a CU wait until that count has reached ``fence``, that is, until (count − fence) mod 256 is below 128. The descriptor is accepted without waiting for the fence, and so are later descriptors. The encoder sends a descriptor only when its fence is at most 128 ahead of the count, and sends at most 127 write-backs beyond a CU's fence before that CU's decision.
 
 Source stream
 -------------
@@ -282,7 +282,7 @@ address     name       bits    meaning
                        8       the core holds a set (read only)
 =========== ========== ======= ==================================================
 
-Register 32 follows the core: its tag is taken from the core whenever no pull is in progress, and bit 8 through a synchronizer. After a ring reset alone it reads the core's applied tag again from the fourth ``ring_clk`` edge after the node leaves reset. After a core reset alone it reads 0 with bit 8 clear until the core's first pull ends. A read within four ``ring_clk`` cycles after ``rst_n`` falls may return any value.
+Register 32 follows the core: its tag is taken from the core whenever no pull is in progress, and bit 8 through a synchronizer. After a ring reset alone it reads the core's applied tag again from the fourth ``ring_clk`` edge after the node leaves reset. After a core reset alone it reads 0 with bit 8 clear until the core's first pull ends. A read within six ``ring_clk`` cycles after ``rst_n`` falls may return any value.
 
 A write to any register of a set clears that set's valid bit, and a write to its control register sets it. Firmware writes the fields of a set and its control register last, into the set that does not hold the picture that the core is using. Distances are 1 to 255; a distance of 0 is read as 1.
 

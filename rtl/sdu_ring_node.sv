@@ -208,10 +208,10 @@ module sdu_ring_node
 
   // APPLIED TAG
 
-  // The core changes its applied tag only as its request falls, so the tag
-  // is stable whenever the synchronized request is low. Sampling it all
-  // that time also refills the copy after a ring reset alone, and settles
-  // it within a cycle when a core reset clears the tag.
+  // The core changes its applied tag as its request falls. The copy samples
+  // it while the synchronized request is low, which refills it after a ring
+  // reset alone; after a short core reset it can keep the old tag, or a
+  // sample taken as the tag changed, until the sixth edge after rst_n falls.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       applied_tag_q <= '0;

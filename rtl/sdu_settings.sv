@@ -75,10 +75,10 @@ module sdu_settings
   assign pull_start = (pull_state == PULL_IDLE) && want_valid && !want_satisfied && !ack_sync;
   assign answer_taken = answer_match_q && (answer_q.tag == pull_tag);
 
-  // A new request waits for the acknowledge to fall, which also covers an
-  // answer still owed to a request cut short by a core reset. The answer's
-  // own tag is compared again, so such a stale answer is never taken for
-  // another picture.
+  // A new request waits for an acknowledge already raised to fall. An answer
+  // still owed to a request cut short by a core reset merges with the new
+  // request; the answer's own tag is compared again, so a stale answer is
+  // never taken for another picture.
   always_ff @(posedge clk) begin
     if (rst) begin
       pull_state <= PULL_IDLE;

@@ -61,13 +61,13 @@ reason = "settings pull handshake levels, each through a two-flop sdu_sync in th
 scheme = "qualified"
 from = ["u_settings.pull_tag"]
 to = ["u_ring_node.request_tag_q"]
-reason = "held while the request is high and taken on the synchronized request"
+reason = "taken on the synchronized request; after a short core reset it can change while the node still holds the old request, and the answer is then judged by its tag"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_settings.applied_tag"]
 to = ["u_ring_node.applied_tag_q"]
-reason = "changes only as the request falls and is taken while the synchronized request is low; a core reset that clears it can leave one sample unsettled, which the next ring_clk edge replaces"
+reason = "changes as the request falls and is taken while the synchronized request is low; after a short core reset it can change while the node still holds the old request, and the copy can keep the old tag, or a sample taken as it changed, until the sixth ring_clk edge after rst_n falls"
 
 [[crossing]]
 scheme = "qualified"

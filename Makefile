@@ -2,8 +2,9 @@ BUILD ?= build
 NUM_CORES ?= 4
 TOP ?= teesta_sdu
 # The final stage reads the hold ECO's database (5_5_hold), which is the
-# routed database with cells swapped to RVT in place; FINAL_INPUT=5_route
-# builds on the routed database itself.
+# routed database with clock buffers swapped by the skew ECO and data-path
+# cells swapped to RVT, all in place; FINAL_INPUT=5_route builds on the
+# routed database itself.
 FINAL_INPUT ?= 5_5_hold
 
 SHELL := /bin/bash
@@ -39,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LATE_VT := LVT SLVT RVT
 ORFS_LATE = $(ORFS) ASAP7_USE_VT='$(LATE_VT)'
 
-.PHONY: all synth floorplan place cts grt route hold-eco final check-final scan-sim reset-sim signoff signoff-record check-floorplan check-flow check-flow-design timing-place timing-grt ci-flow early clean-flow views FORCE
+.PHONY: all synth floorplan place cts grt route skew-eco hold-eco final check-final scan-sim reset-sim signoff signoff-record check-floorplan check-flow check-flow-design timing-place timing-grt ci-flow early clean-flow views FORCE
 all: final check-final views
 
 # STAGE STAMPS
@@ -69,6 +70,7 @@ GRT_SETTINGS = CORNERS LAYER_PARASITICS_FILE CELL_PAD_IN_SITES_DETAIL_PLACEMENT 
 	GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN \
 	DONT_USE_CELLS
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+SKEW_ECO_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_SKEW_TARGET RCX_RULES
 HOLD_ECO_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES
 FINAL_SETTINGS = LAYER_PARASITICS_FILE GDS_ALLOW_EMPTY GDS_FILES FILL_CELLS
 
@@ -96,9 +98,13 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_SETTINGS),$(RESULTS)/5_1_grt.odb flow/route_reports.tcl)
 
-$(STAMPS)/hold_eco.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,hold_eco,$(HOLD_ECO_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc constraints/shift.sdc \
-		flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_common.tcl,$(ORFS_LATE))
+$(STAMPS)/skew_eco.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,skew_eco,$(SKEW_ECO_SETTINGS),$(RESULTS)/5_route.odb constraints/func.sdc \
+		flow/eco_skew.tcl flow/eco_extract.tcl flow/eco_common.tcl,$(ORFS_LATE))
+
+$(STAMPS)/hold_eco.sha: $(RESULTS)/5_4_skew.odb FORCE
+	$(call stamp,hold_eco,$(HOLD_ECO_SETTINGS),$(RESULTS)/5_4_skew.odb $(RESULTS)/5_4_route.spef \
+		constraints/func.sdc constraints/shift.sdc flow/eco_hold.tcl flow/eco_common.tcl,$(ORFS_LATE))
 
 $(STAMPS)/final.sha: $(RESULTS)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,final,$(FINAL_SETTINGS),$(RESULTS)/$(FINAL_INPUT).odb constraints/func.sdc flow/set_rc.tcl \
@@ -211,24 +217,39 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) -no_splash -exit flow/net_names.tcl 2>&1 | tee $(LOGS)/5_4_net_names.log
 	$(call tree_sdc,5_route.sdc)
 
-# HOLD ECO ON THE ROUTED DATABASE
-# Hold is repaired on the routed design's own extraction by swapping
-# data-path cells to their RVT twins in place (flow/eco_hold.tcl): no wire
-# changes, so no routing follows. The extraction runs first, on its own
-# (flow/eco_extract.tcl), since it encodes the wires anew in the database
-# that it extracts; then one run a mode, functional then shift, the second
-# on the first's database, both on that extraction.
+# ECOS ON THE ROUTED DATABASE
+# Both swap cells for twins of another threshold flavour and equal
+# footprint in place, so no wire changes and no routing follows, and both
+# time the routed design's own extraction. The extraction runs first, on
+# its own (flow/eco_extract.tcl), since it encodes the wires anew in the
+# database that it extracts.
+# The skew ECO (flow/eco_skew.tcl) brings port registers nearer the mean
+# clock arrival by swapping buffers on their own clock paths.
+skew-eco: $(RESULTS)/5_4_skew.odb
+
+$(RESULTS)/5_4_skew.odb: $(STAMPS)/skew_eco.sha
+	rm -f $(RESULTS)/5_4_route.spef
+	SDU_EXTRACT_INPUT=5_route SDU_EXTRACT_SPEF=$(RESULTS)/5_4_route.spef \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	SDU_SKEW_SDC=$(CURDIR)/constraints/func.sdc SDU_SKEW_INPUT=5_route SDU_SKEW_OUTPUT=5_4_skew \
+	  SDU_SKEW_SPEF=$(RESULTS)/5_4_route.spef \
+	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_4_skew run
+
+$(RESULTS)/5_4_route.spef: $(RESULTS)/5_4_skew.odb
+	@test -s $@ || { echo "skew-eco: $@ is missing or empty"; exit 1; }
+
+# The hold ECO (flow/eco_hold.tcl) swaps data-path cells to their RVT
+# twins, one run a mode, functional then shift, the second on the first's
+# database, on the skew ECO's database and the same extraction.
 hold-eco: $(RESULTS)/5_5_hold.odb
 
 $(RESULTS)/5_5_hold.odb: $(STAMPS)/hold_eco.sha
-	rm -f $(RESULTS)/5_5_hold.spef $(RESULTS)/5_5_hold_func.odb
-	SDU_HOLD_INPUT=5_route SDU_HOLD_SPEF=$(RESULTS)/5_5_hold.spef \
-	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract run
-	SDU_HOLD_MODE=func SDU_HOLD_SDC=$(CURDIR)/constraints/func.sdc SDU_HOLD_INPUT=5_route \
-	  SDU_HOLD_OUTPUT=5_5_hold_func SDU_HOLD_SPEF=$(RESULTS)/5_5_hold.spef \
+	rm -f $(RESULTS)/5_5_hold_func.odb
+	SDU_HOLD_MODE=func SDU_HOLD_SDC=$(CURDIR)/constraints/func.sdc SDU_HOLD_INPUT=5_4_skew \
+	  SDU_HOLD_OUTPUT=5_5_hold_func SDU_HOLD_SPEF=$(RESULTS)/5_4_route.spef \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_hold_func run
 	SDU_HOLD_MODE=shift SDU_HOLD_SDC=$(CURDIR)/constraints/shift.sdc SDU_HOLD_INPUT=5_5_hold_func \
-	  SDU_HOLD_OUTPUT=5_5_hold SDU_HOLD_SPEF=$(RESULTS)/5_5_hold.spef \
+	  SDU_HOLD_OUTPUT=5_5_hold SDU_HOLD_SPEF=$(RESULTS)/5_4_route.spef \
 	  $(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_hold_shift run
 
 # FILL, FINAL REPORT AND GDS

@@ -97,6 +97,11 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
+# The skew ECO (flow/eco_skew.tcl) brings each port register within this
+# many ps of the mean clock arrival at the loaded corners, against the
+# specification's 5% of the period (42.1 ps), leaving room for the
+# difference between its extraction and sign-off's.
+export ECO_SKEW_TARGET = 36
 
 # GLOBAL ROUTE
 # A first pass routes on even with overflow left, so that detailed routing

@@ -197,8 +197,9 @@ proc twin {master_name direction} {
 # the clock port; a clock gate is passed through but not listed.
 proc clock_path_cells {reg_name} {
   global block
-  set inst [$block findInst $reg_name]
-  if {$inst eq "NULL"} { error "eco_skew: no cell $reg_name" }
+  set cell [get_cells -quiet $reg_name]
+  if {![llength $cell]} { error "eco_skew: no cell $reg_name" }
+  set inst [sta::sta_to_db_inst $cell]
   set iterm ""
   foreach it [$inst getITerms] {
     if {[[$it getMTerm] getSigType] eq "CLOCK" || [[$it getMTerm] getName] eq "CLK"} { set iterm $it; break }

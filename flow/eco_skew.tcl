@@ -13,7 +13,8 @@
 # below that buffer, and it stays only if:
 # - the register's distance from the mean falls at every loaded corner;
 # - no other port register ends up further from the mean than both the
-#   target and its own distance before the swap;
+#   target and its own distance before the swap (by more than 0.1 ps, the
+#   drift of the mean that any swap brings);
 # - the worst setup slack stays at or above the lesser of its value before
 #   and ECO_SETUP_MARGIN;
 # - the worst hold slack stays at or above the lesser of its value before
@@ -42,6 +43,7 @@ set spef $::env(SDU_SKEW_SPEF)
 set target [expr {$::env(ECO_SKEW_TARGET) * 1e-12}]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
 set max_rounds 6
+set drift 0.1e-12
 
 read_db $::env(RESULTS_DIR)/$input.odb
 set db [ord::get_db]
@@ -264,7 +266,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         dict for {r corners} $regs {
           set d [expr {abs([worst_distance $corners])}]
           set was [expr {abs([worst_distance [dict get $found $c $r]])}]
-          if {$r ne $reg && $d > $target && $d > $was} { set why "$r moves to [ps $d] ps" }
+          if {$r ne $reg && $d > $target && $d > $was + $drift} { set why "$r moves to [ps $d] ps" }
         }
       }
       if {$setup_after < min($setup_before, $setup_margin)} { set why "setup falls to [ps $setup_after] ps" }

@@ -102,7 +102,7 @@ Hookup and timing:
 
 - ``scan_en`` high opens every clock gate and selects the scan input of every flop. It is a plain input with no synchronizer; the tester holds it steady around each shift edge. In ``func`` it is held low.
 - Shift runs both clocks at 10 ns (``constraints/shift.sdc``), with 2 ns of input and output delay at each scan and functional port, counted from the mean register clock arrival of the port's clock. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``; the two never meet, so the clocks may stay asynchronous in shift.
-- ``scan_en`` is timed in shift mode from its pin, with the 2 ns input budget of every shift port, to all 29,420 SE pins and clock-gate test enables. On the final design of run P27, with the sign-off's extraction, it reaches them between 64 ps (FF) and 4.93 ns (SS) after the pin, with 2.93 ns of setup slack at SS and 16.1 ps of hold slack at FF (``make timing-scan-enable``). The tester changes ``scan_en`` within 2 ns after a shift clock edge, and the change takes effect at the next edge.
+- ``scan_en`` is timed in shift mode from its pin, with the 2 ns input budget of every shift port, to all 29,420 SE pins and clock-gate test enables. On the final design of run P28, with the sign-off's extraction, it reaches them between 64 ps (FF) and 4.93 ns (SS) after the pin, with 2.93 ns of setup slack at SS and 14.8 ps of hold slack at FF (``make timing-scan-enable``). The tester changes ``scan_en`` within 2 ns after a shift clock edge, and the change takes effect at the next edge.
 - Shift does not depend on the resets, since every flop takes its scan input while ``scan_en`` is high. The reset synchronizers' flops are on the chains too (the core's first stage opens chain 6), so the internal resets follow the shifted contents; apply a functional reset of both domains after a scan session, before functional use.
 
 Pins, layers and power
@@ -113,7 +113,7 @@ Pin edges and layers are those of the plan (Floorplan, Pins). The notch's two in
 - ``ref_rsp0_*`` on the vertical inner edge, on M4 and M6,
 - ``ref_rsp1_*`` and ``ref_req_*`` on the horizontal inner edge, on M5 and M7.
 
-Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The whole sign-off of run P27 measured the macro's own static drop on the final design of the current flow, with the workload's activity, at 0.79% (5.5 mV) on VDD and 1.53% (10.7 mV) on VSS.
+Each bus is placed in bit order along its edge, so the cache can route its side without crossing. Signals use M1 to M7 inside the macro. M8 and M9 carry power, with the macro's ``VDD`` and ``VSS`` pins on M9 straps, where the SoC grid connects. The static IR limit of 2.5% per rail is measured from those pins and is the macro's alone. The SoC's drop to the pins is part of the SoC's own budget. The whole sign-off of run P28 measured the macro's own static drop on the final design of the current flow, with the workload's activity, at 0.79% (5.5 mV) on VDD and 1.53% (10.7 mV) on VSS.
 
 Hand-off views
 --------------
@@ -132,7 +132,7 @@ SPEF SS, FF ``teesta_sdu_slow.spef``, ``_fast.spef`` ``extract_parasitics`` with
 SDC         ``teesta_sdu_func.sdc``, ``_shift.sdc``  ``write_sdc`` after the mode's constraints                  every named object found
 =========== ======================================== =========================================================== =============================
 
-The scripts are ``flow/views_layout.tcl`` (LEF and netlist), ``flow/views.tcl`` (SPEF and Liberty, once a corner) and ``flow/views_sdc.tcl`` (SDC, once a mode). A view whose run or check fails is removed. The figures below are from the build of the views in run P27 (``make signoff-record`` at commit 0734f45), on its final database, which is run P26's routed database after the hold ECO, with the parasitics extracted from its wires.
+The scripts are ``flow/views_layout.tcl`` (LEF and netlist), ``flow/views.tcl`` (SPEF and Liberty, once a corner) and ``flow/views_sdc.tcl`` (SDC, once a mode). A view whose run or check fails is removed. The figures below are from the build of the views in run P28 (``make signoff-record`` at commit 7c59714), on its final database, which is run P26's routed database after the skew and hold ECOs, with the parasitics extracted from its wires.
 
 LEF
 ~~~
@@ -191,12 +191,12 @@ We read three things from it:
 Netlist, SPEF and SDC
 ~~~~~~~~~~~~~~~~~~~~~
 
-The netlist holds 187,644 of the final database's 529,536 instances, without fill, decap and tap cells (run P27). The views' run reports 187,158 of 187,595 signal nets with routed wires, and its names check found no cell or net named as a path through no module. The kit's extraction rules hold one RC model, so the two SPEF files hold the same extraction, each written in its own corner's run. Each is read back in that run, and the run fails if a cell or net is named so that a reader of the SPEF cannot find it. The SDC views are written after the mode's constraints are read on the slow corner's parasitics, which choose the reference register of the port budgets. The ``func`` view names 1,207 objects and the ``shift`` view 29,961, and every one of them was found in the design.
+The netlist holds 187,644 of the final database's 529,536 instances, without fill, decap and tap cells (run P28). The views' run reports 187,158 of 187,595 signal nets with routed wires, and its names check found no cell or net named as a path through no module. The kit's extraction rules hold one RC model, so the two SPEF files hold the same extraction, each written in its own corner's run. Each is read back in that run, and the run fails if a cell or net is named so that a reader of the SPEF cannot find it. The SDC views are written after the mode's constraints are read on the slow corner's parasitics, which choose the reference register of the port budgets. The ``func`` view names 1,207 objects and the ``shift`` view 29,961, and every one of them was found in the design.
 
 What has not run
 ~~~~~~~~~~~~~~~~
 
-- The block is not signed off (README, section What is closed and what is open): the views are built from run P27's final database, whose whole sign-off passed every group but ``clocks``, where one port register's clock arrives 45.0 ps after its clock's mean at SS against a bound of 42.1 ps. The models will be built again from the database that closes it.
+- The views are built from run P28's final database, whose whole sign-off passed (README, section What is closed and what is open); the release run of the sign-off has not been made.
 - Nothing built is committed, so the views are rebuilt with ``make views`` from the final database; no ``[[rebuilt]]`` entry holds a committed view.
 
 What is estimated

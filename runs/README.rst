@@ -34,6 +34,7 @@ P24   a1b6d16    GDS          −17.1     −55.0         −1.75      0        
 P25   a1b6d16    GDS          −17.1     −55.0         −1.75      0          0     not read     ``make route`` from a clean clone of commit 5e49168, the same route as P24 count for count and to the micron; the repair ECO (commit 2a5cd21) met setup +15.4, hold +5.5 and slew on its own extraction, but its routing met millions of violations twice and was stopped; whole sign-off of the routed database at commit c20bad4: routing passes, port skew 48.8 ps at one register; record ``p25_repair_eco.rst``
 P26   7da3990    GDS          +10.3     0             −5.26      0          0     28,162 um2   ``make final`` from a clean clone of commit 7da3990 (SATD block issue ends at its slot's cancel), brought to 404b3bb before global routing: repair on the global routes with 15 ps setup, 10 ps hold and 25% slew margins, hold from ``scan_en`` repaired before routing; routed to 0 in nine iterations; whole sign-off (``make signoff-record``, commit 050794e): setup and slew met, hold −5.26 ps at 4 endpoints, port skew 45.0 ps at one register; record ``p26_satd_issue.rst``
 P27   7da3990    GDS          +10.3     0             +5.72      0          0     28,162 um2   run P26's routed database with the hold ECO (``make final`` at commit 0734f45): the extraction on its own, then 17 cells swapped to RVT in place on the ``func`` run and none on the ``shift`` run, no wire changed (``NETS`` of the final DEF equal the routed database's); a first ECO that extracted in the same run wrote wires encoded anew, which failed sign-off's LVS and DRC and was stopped; whole sign-off ``make signoff-record`` at commit 0734f45: ``SIGNOFF OPEN`` on port skew alone (45.0 ps at one register, as P26), every other group passes, hold +5.72 ps at FF; record ``p27_hold_eco.rst``, loop timing ``p27_loop_timing.rst``
+P28   7da3990    GDS          +10.3     0             +4.40      0          0     28,162 um2   run P26's routed database with the skew ECO and then the hold ECO (``make skew-eco`` and ``make final`` at commit f649ee7): 5 clock buffers swapped to SLVT in place on the clock paths of the three port registers furthest from the mean, then the same 17 hold swaps as P27, no wire changed; whole sign-off ``make signoff-record`` at commit 7c59714: ``SIGNOFF PASS``, port skew 34.5 ps at SS (P27: 45.0), hold +4.40 ps at FF; record ``p28_skew_eco.rst``, loop timing ``p28_loop_timing.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 
 Stage times
@@ -95,6 +96,10 @@ detailed routing, to its end  14      3 h 21 min  72.7 GB  P23, nine iterations 
 hold ECO, extraction          12      1 min 20 s  not read P27, from the log files' times
 hold ECO, two swap runs       12      7 min 16 s  not read P27 (``func`` 3 min 41 s with 17 swaps, ``shift`` 3 min 35 s with none)
 final stage and GDS           12      1 min 50 s  not read P27
+skew ECO, extraction          4       about 2 min not read P28, from the log files' times
+skew ECO, swap run            4       5 min 44 s  not read P28 (6 trials, 5 swaps kept)
+hold ECO, two swap runs       8       9 min 49 s  not read P28 (``func`` 5 min 8 s with 17 swaps, ``shift`` 4 min 41 s with none)
+whole sign-off with views     14      1 h 57 min  not read P28 (``make signoff-record``, ``clocks`` the longest group at 1 h 12 min)
 ============================= ======= =========== ======== =============================================================
 
 Runs P13 on were made on a new machine, about 1.8 times faster single-threaded than the earlier one (synthesis), so times before and after P13 do not compare. Padding the cells took pin access from a quarter of an hour per routing stage to seconds. Detailed routing and the whole sign-off take most of the time, and the router pages once it passes the machine's memory. A ``make signoff`` has not yet been timed, since no run of the current flow has reached the router's end.

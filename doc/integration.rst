@@ -196,7 +196,7 @@ The netlist holds 187,644 of the final database's 529,536 instances, without fil
 What has not run
 ~~~~~~~~~~~~~~~~
 
-- The views are built from run P28's final database, whose whole sign-off passed (README, section What is closed and what is open); the release run of the sign-off has not been made.
+- The views are built from run P28's final database, whose whole sign-off and release run passed (README, section What is closed and what is open).
 - Nothing built is committed, so the views are rebuilt with ``make views`` from the final database; no ``[[rebuilt]]`` entry holds a committed view.
 
 What is estimated

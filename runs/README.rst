@@ -34,7 +34,7 @@ P24   a1b6d16    GDS          −17.1     −55.0         −1.75      0        
 P25   a1b6d16    GDS          −17.1     −55.0         −1.75      0          0     not read     ``make route`` from a clean clone of commit 5e49168, the same route as P24 count for count and to the micron; the repair ECO (commit 2a5cd21) met setup +15.4, hold +5.5 and slew on its own extraction, but its routing met millions of violations twice and was stopped; whole sign-off of the routed database at commit c20bad4: routing passes, port skew 48.8 ps at one register; record ``p25_repair_eco.rst``
 P26   7da3990    GDS          +10.3     0             −5.26      0          0     28,162 um2   ``make final`` from a clean clone of commit 7da3990 (SATD block issue ends at its slot's cancel), brought to 404b3bb before global routing: repair on the global routes with 15 ps setup, 10 ps hold and 25% slew margins, hold from ``scan_en`` repaired before routing; routed to 0 in nine iterations; whole sign-off (``make signoff-record``, commit 050794e): setup and slew met, hold −5.26 ps at 4 endpoints, port skew 45.0 ps at one register; record ``p26_satd_issue.rst``
 P27   7da3990    GDS          +10.3     0             +5.72      0          0     28,162 um2   run P26's routed database with the hold ECO (``make final`` at commit 0734f45): the extraction on its own, then 17 cells swapped to RVT in place on the ``func`` run and none on the ``shift`` run, no wire changed (``NETS`` of the final DEF equal the routed database's); a first ECO that extracted in the same run wrote wires encoded anew, which failed sign-off's LVS and DRC and was stopped; whole sign-off ``make signoff-record`` at commit 0734f45: ``SIGNOFF OPEN`` on port skew alone (45.0 ps at one register, as P26), every other group passes, hold +5.72 ps at FF; record ``p27_hold_eco.rst``, loop timing ``p27_loop_timing.rst``
-P28   7da3990    GDS          +10.3     0             +4.40      0          0     28,162 um2   run P26's routed database with the skew ECO and then the hold ECO (``make skew-eco`` and ``make final`` at commit f649ee7): 5 clock buffers swapped to SLVT in place on the clock paths of the three port registers furthest from the mean, then the same 17 hold swaps as P27, no wire changed; whole sign-off ``make signoff-record`` at commit 7c59714: ``SIGNOFF PASS``, port skew 34.5 ps at SS (P27: 45.0), hold +4.40 ps at FF; record ``p28_skew_eco.rst``, loop timing ``p28_loop_timing.rst``
+P28   7da3990    GDS          +10.3     0             +4.40      0          0     28,162 um2   run P26's routed database with the skew ECO and then the hold ECO (``make skew-eco`` and ``make final`` at commit f649ee7): 5 clock buffers swapped to SLVT in place on the clock paths of the three port registers furthest from the mean, then the same 17 hold swaps as P27, no wire changed; whole sign-off ``make signoff-record`` at commit 7c59714: ``SIGNOFF PASS``, port skew 34.5 ps at SS (P27: 45.0), hold +4.40 ps at FF; release run at commit 10bda9b: ``SIGNOFF PASS``, lock and record included; record ``p28_skew_eco.rst``, loop timing ``p28_loop_timing.rst``
 ===== ========== ============ ========= ============= ========== ========== ===== ============ =================================================
 
 Stage times

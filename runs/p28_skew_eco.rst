@@ -83,4 +83,9 @@ cells (LVT / RVT / SLVT)        155,924 / 17 / 31,693 155,919 / 17 / 31,698
 verdict                         OPEN (clocks)         PASS
 =============================== ===================== ========================
 
-What went unchecked: both ECOs have run on this one routed database only, so their figures for another layout are not known. The skew ECO loads the slow and fast corners together, not the typical one; the sign-off judged TT. ``make signoff``, which compares a run with the recorded figures, has not run on this database, and no clean clone has run the whole flow with the skew ECO from synthesis.
+The release run
+---------------
+
+``signoff run signoff/teesta_sdu.toml -j 14 --release --out build/teesta_sdu/signoff_release`` at commit 10bda9b (the records of this run added; no flow, constraint or RTL file changed since commit 7c59714), in the same clone on the same final database and views, from 15:56 to 17:45 UTC, with the locked limits placed beside the clone for the ``lock`` check. Every group passed as in the record run, and ``lock`` (2 of 2) and ``record`` (18 of 18, the run's figures against ``runs/signoff.csv``) passed too. The verdict: ``SIGNOFF PASS teesta_sdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels``.
+
+What went unchecked: both ECOs have run on this one routed database only, so their figures for another layout are not known. The skew ECO loads the slow and fast corners together, not the typical one; the sign-off judged TT. No clean clone has run the whole flow with the skew ECO from synthesis.

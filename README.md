@@ -6,7 +6,7 @@ teesta-sdu is the AVS2 skip/direct candidate and decision unit of a 4K60 broadca
 
 Final database of run P28 (`6_final.odb`: run P26's routed database, from a clean clone of commit 7da3990 brought to commit 404b3bb before global routing, RTL of commit 7da3990, routed by the router to its own end with no violation, then the skew ECO, the hold ECO and the final stage of commit f649ee7), drawn by `scripts/layout_picture.py`; the ECOs change no placement or wire, so the picture is the same file as run P26's. Grey: SRAM macros. Red shades: back end (interpolator, SATD, cost). Blue shades: front end (temporal scaler, neighbor store). Green: source and collocated stores. Purple: ring node and settings. The notch at the north-east is left open for the reference cache.
 
-The block is **signed off**: run P28's whole sign-off (`make signoff-record` at commit 7c59714, record `runs/p28_skew_eco.rst`) ends `SIGNOFF PASS teesta_sdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, with no pending row. Run P28 is run P26's routed database of the current RTL, in which the SATD's block issue ends at its slot's cancel (commit 7da3990), laid out from a clean clone with the current flow (record `runs/p26_satd_issue.rst`), after the skew ECO, the hold ECO and the final stage of commit f649ee7. Setup (+10.3 ps at SS), hold (+4.4 ps at FF, in both modes), port skew (34.5 ps against 42.1 ps at SS), clock-pin slew, slew, capacitance, DRC, LVS, the routing check, static IR drop, the RTL match, equivalence, the gate-level runs, bench, coverage, mutants, crossings, macros and power pass. Both ECOs work on the routed database and swap cells for twins of another threshold flavour and equal footprint, so that no wire changes: the skew ECO (`flow/eco_skew.tcl`, `make skew-eco`) brings port registers nearer the mean clock arrival by swapping buffers on their own clock paths (5 buffers to SLVT in run P28), and the hold ECO (`flow/eco_hold.tcl`, `make hold-eco`) swaps data-path cells to RVT (17 cells). The release run (`signoff run --release`) has not been made.
+The block is **signed off**: run P28's whole sign-off (`make signoff-record` at commit 7c59714, record `runs/p28_skew_eco.rst`) ends `SIGNOFF PASS teesta_sdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, with no pending row. Run P28 is run P26's routed database of the current RTL, in which the SATD's block issue ends at its slot's cancel (commit 7da3990), laid out from a clean clone with the current flow (record `runs/p26_satd_issue.rst`), after the skew ECO, the hold ECO and the final stage of commit f649ee7. Setup (+10.3 ps at SS), hold (+4.4 ps at FF, in both modes), port skew (34.5 ps against 42.1 ps at SS), clock-pin slew, slew, capacitance, DRC, LVS, the routing check, static IR drop, the RTL match, equivalence, the gate-level runs, bench, coverage, mutants, crossings, macros and power pass. Both ECOs work on the routed database and swap cells for twins of another threshold flavour and equal footprint, so that no wire changes: the skew ECO (`flow/eco_skew.tcl`, `make skew-eco`) brings port registers nearer the mean clock arrival by swapping buffers on their own clock paths (5 buffers to SLVT in run P28), and the hold ECO (`flow/eco_hold.tcl`, `make hold-eco`) swaps data-path cells to RVT (17 cells). The release run (`signoff run signoff/teesta_sdu.toml -j 14 --release` at commit 10bda9b, on the same final database and views, with the locked limits beside the clone) ends `SIGNOFF PASS teesta_sdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels`: the lock matches and the run's figures match the recorded ones (`record`, 18 of 18).
 
 The current flow (runs P11 to P14, records `runs/p11_gate_clones.rst`, `runs/p13_padding_reserves.rst` and `runs/p14_store_relief.rst`) clones clock gates of 200 or more registers after global placement, groups each scan chain by clock gate, tunes the SRAM clock chains on measured delays, pads every cell by one site in detailed placement, relieves the neighbor store with a partial blockage during global placement, and repairs setup and hold again on the global routes. Against run P10 it cut the registers' mean clock arrival from 671 to 592 ps at SS and the hold buffers after the tree from 18,722 to 6,616 cells, and it brings all ten SRAM clock advances within 40 to 51 ps at FF. The padding took the router's pin access from a quarter of an hour per routing stage to seconds. Run P14 reached global routing with no overflow, setup −3.0 ps and hold −2.6 ps on the global routes' parasitics, and its detailed routing to the router's own end left 65,717 violations after its first iteration (37 min), 9,782 after its second (58 min), 7,261 after its third (29 min) and 582 after its fourth (17 min), and was still running in its fifth when the working session ended (section Detailed routing of runs P13 and P14 below); run P23 routed the current flow to the router's end. Since run P19 the tree stage also moves leaf buffers that the tree builder left more than 20 um from their registers to them, and ends each SRAM clock chain beside its macro in an ICGx5 or a BUFx12, so that no clock pin sees more than 60 ps of slew at TT on the global routes. Since run P26 the repair on the global routes keeps margins for what the routed extraction loses (15 ps of setup, 10 ps of hold, 25% of the slew limit), and the route stage first repairs hold from `scan_en`, which shift mode times from its port, on the global routes. Since run P27 hold is repaired once more on the routed design, by threshold swaps that change no wire, and since run P28 port registers far from the mean clock arrival are brought nearer in the same way, by swaps on their clock paths.
 
@@ -62,14 +62,14 @@ Closed (landed and passing):
 - the whole `signoff run` on the routed database of run P6, with every miss in `signoff/pending`; it passed the bench, coverage, mutants, gate-level simulation, equivalence with the synthesized netlist, structure, crossings, placement, grid, macros, power, parasitics, corners, SDC, constrained paths and exceptions;
 - the project's own checks on the routed design: utilization, Vt mix, pin edges, macros, routing layers and scan chains on the routed database, the gate-level scan shift simulation and the four-state reset simulation on the final netlist (run P6, and run P16 on the current flow);
 - detailed routing to the router's own end with no violation: run P16 (earlier tree stage, nine iterations, 2 h 25 min at 14 threads) and run P23 (the current flow, from a clean clone of commit 60e4e30, nine iterations, 3 h 21 min at 14 threads, 4 h 18 min from an empty build to the final database);
-- the whole sign-off: `SIGNOFF PASS teesta_sdu: 28 passed` on run P28's final database (`make signoff-record` at commit 7c59714, record `runs/p28_skew_eco.rst`), with `signoff/pending` empty; its figures are in `runs/signoff.csv`;
+- the whole sign-off: `SIGNOFF PASS teesta_sdu: 28 passed` on run P28's final database (`make signoff-record` at commit 7c59714, record `runs/p28_skew_eco.rst`), with `signoff/pending` empty; its figures are in `runs/signoff.csv`; and the release run on the same database at commit 10bda9b: `SIGNOFF PASS teesta_sdu: 30 passed`, lock and record included;
 - LVS (runs P23 to P28), DRC, static IR drop within 2.5% per rail, the routing check, clock-pin slew, the RTL match, equivalence and the gate-level runs on the routed database of the current flow (whole sign-offs of runs P24 to P28);
 - hold on the routed and extracted design at every corner in both modes (run P28: +4.4 ps at FF), by the hold ECO on the routed database, which swaps data-path cells to RVT in place and changes no wire (`flow/eco_hold.tcl`, record `runs/p27_hold_eco.rst`);
 - port skew on the routed and extracted design at every corner (run P28: 34.5 ps at SS against 42.1 ps), by the skew ECO on the routed database, which swaps buffers on a far port register's own clock path to SLVT in place and changes no wire (`flow/eco_skew.tcl`, record `runs/p28_skew_eco.rst`);
 - the timing record of the cost loop and the cancel fanout on the sign-off's extraction of the current layout (`runs/p28_loop_timing.rst`): the loop keeps 213.1 ps of setup at SS and the cancel's fanout 35.7 ps at its tightest, into a patch buffer's address behind the SRAM clock advance; those SRAM paths rest on the fakeram's typical view;
 
 Open (each with its run; `signoff/pending` holds the sign-off's rows):
-- the release: `signoff run --release` has not been made; `make signoff`, which compares a run with the recorded figures, has not run since they were written; no clean clone has run the whole flow with both ECOs from synthesis: run P28 is run P26's routed database (flow of commit 404b3bb to routing) with the ECOs and final stage of commit f649ee7, in the same build folder; `make signoff` from a clean clone reaches the final database in 4 h 8 min on a machine of run P16's kind (P24, before the ECOs, which add about 25 minutes: P28), so with the sign-off's own two hours (P28: 1 h 57 min with the views) it does not fit in six hours on such a machine, and needs about 7 h 30 min before the sign-off on the slower machine of runs P17 to P22;
+- a clean build of the release: the release run passed on run P28's database, but no clean clone has run the whole flow with both ECOs from synthesis: run P28 is run P26's routed database (flow of commit 404b3bb to routing) with the ECOs and final stage of commit f649ee7, in the same build folder; `make signoff` from a clean clone reaches the final database in 4 h 8 min on a machine of run P16's kind (P24, before the ECOs, which add about 25 minutes: P28), so with the sign-off's own two hours (P28: 1 h 57 min with the views) it does not fit in six hours on such a machine, and needs about 7 h 30 min before the sign-off on the slower machine of runs P17 to P22;
 - the hold ECO only swaps cells to RVT: a path below its 5 ps target whose cells are all RVT already or guarded for setup is left, listed in `reports/5_5_hold_<mode>.txt`, and the stage does not fail on it, so the sign-off's hold check is the judge; it times both corners in one run, where the sign-off loads one corner a run, and the port budgets count from the register nearest the mean at every loaded corner, which is another register with one corner loaded: on run P28 it read the worst endpoint at +5.9 ps where the sign-off read +4.4 ps (run P27: −5.19 against −5.26 ps before its swaps), so the 5 ps target is not met as the sign-off reads it; it has run on one routed database only (runs P27 and P28);
 - the skew ECO likewise times the slow and fast corners together and not the typical one (the sign-off judged TT: 34.2 ps); it only swaps buffers on a register's own clock path, so a register whose path has no faster twin left, or whose swap would push another port register out, is listed and not moved, and the stage does not fail on it; each swap also moves every register below that buffer, and the setup and hold bounds it keeps are the ECO's own readings; it has run on one routed database only (run P28), where its readings equalled the sign-off's port skew to the hundredth of a picosecond;
 - the router's memory grows through each iteration, to 59.5 GB of memory and swap together in run P14's first, so on this 47 GB machine it runs with about 34 GB of swap (`scripts/route_memory.sh` asks for 80 GB in all); what in a worker takes the memory was not traced;
